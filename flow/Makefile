@@ -1,0 +1,110 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BUILD := $(ROOT)/build/flow
+KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
+MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+
+OPENROAD := openroad -threads 8 -no_init -exit
+YOSYS := YOSYS_MAX_THREADS=4 yosys
+
+# the top's file list, from design.json where there is one
+RTL_FILES := $(shell cd $(ROOT) && if [ -f design.json ]; then \
+  python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; else ls rtl/*.sv; fi)
+
+source = $(addprefix $(ROOT)/,$(1))
+SHARED := $(call source,flow/load.tcl flow/config.tcl)
+SDC := $(call source,constraints/nishio_bnr_func.sdc constraints/nishio_bnr_shift.sdc)
+
+SYNTH_IN := $(call source,$(RTL_FILES) flow/synth.tcl)
+FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(call source,flow/floorplan.tcl) $(SHARED)
+MACROS_IN := $(BUILD)/2_floorplan.odb $(call source,flow/macros.tcl) $(SHARED)
+PINS_IN := $(BUILD)/3_macros.odb $(call source,flow/pins.tcl) $(SHARED)
+SCAN_IN := $(BUILD)/4_pins.odb $(BUILD)/1_synth.scan_exclude $(call source,flow/scan.tcl) $(SHARED)
+PDN_IN := $(BUILD)/5_scan.odb $(call source,flow/pdn.tcl) $(SHARED)
+GPL_IN := $(BUILD)/6_pdn.odb $(call source,flow/global_place.tcl flow/stitch.tcl) $(SDC) $(SHARED)
+DPL_IN := $(BUILD)/7_gpl.odb $(call source,flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(SHARED)
+
+.PHONY: all synth floorplan macros pins scan pdn gpl dpl check check-floorplan check-flow check-bad ci congestion early clean FORCE
+all: dpl
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+macros: $(BUILD)/3_macros.odb
+pins: $(BUILD)/4_pins.odb
+scan: $(BUILD)/5_scan.odb
+pdn: $(BUILD)/6_pdn.odb
+gpl: $(BUILD)/7_gpl.odb
+dpl: $(BUILD)/8_dpl.odb
+
+# A stage's stamp holds the checksums of its inputs and is rewritten only when they change, so make reruns a
+# stage for new content and never for a new date alone.
+$(BUILD)/%.sum: FORCE | $(BUILD)/lib
+	@cd $(ROOT) && md5sum $(filter-out FORCE,$^) > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(BUILD)/1_synth.sum: $(SYNTH_IN)
+$(BUILD)/2_floorplan.sum: $(FLOORPLAN_IN)
+$(BUILD)/3_macros.sum: $(MACROS_IN)
+$(BUILD)/4_pins.sum: $(PINS_IN)
+$(BUILD)/5_scan.sum: $(SCAN_IN)
+$(BUILD)/6_pdn.sum: $(PDN_IN)
+$(BUILD)/7_gpl.sum: $(GPL_IN)
+$(BUILD)/8_dpl.sum: $(DPL_IN)
+
+$(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude &: $(BUILD)/1_synth.sum
+	cd $(ROOT) && RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+
+$(BUILD)/%.odb: $(BUILD)/%.sum
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/$*.log flow/$(STAGE_$*).tcl
+
+STAGE_2_floorplan := floorplan
+STAGE_3_macros := macros
+STAGE_4_pins := pins
+STAGE_5_scan := scan
+STAGE_6_pdn := pdn
+STAGE_7_gpl := global_place
+STAGE_8_dpl := detail_place
+
+# checks of the placed design against the floorplan and scan targets, and of constraints, macros and supplies
+check: check-floorplan check-flow
+
+check-floorplan: $(BUILD)/8_dpl.odb
+	cd $(ROOT) && CHECK_DB=$< $(OPENROAD) flow/check_floorplan.tcl
+
+check-flow: $(BUILD)/8_dpl.odb
+	cd $(ROOT) && for mode in func shift; do CHECK_DB=$< CHECK_MODE=$$mode $(OPENROAD) flow/check_flow.tcl || exit 1; done
+
+# Every check must be seen to fail: each spoiled input has to be refused with the miss that names its fault.
+expect_miss = cd $(ROOT) && if $(2) > $(BUILD)/bad/$(1).log 2>&1; then echo "$(1): bad input passed"; exit 1; \
+  elif grep -q "$(3)" $(BUILD)/bad/$(1).log; then echo "$(1): refused"; else echo "$(1): failed for another reason"; exit 1; fi
+spoil = cd $(ROOT) && mkdir -p $(BUILD)/bad && FAULT=$(1) SOURCE_DB=$(2) $(OPENROAD) tests/cases/spoil.tcl > $(BUILD)/bad/$(1).spoil.log
+
+check-bad: $(BUILD)/8_dpl.odb
+	@$(call spoil,macro_r180,$(BUILD)/8_dpl.odb)
+	@$(call expect_miss,macro_r180,CHECK_DB=$(BUILD)/bad/macro_r180.odb $(OPENROAD) flow/check_floorplan.tcl,is R180)
+	@$(call spoil,macro_overlap,$(BUILD)/8_dpl.odb)
+	@$(call expect_miss,macro_overlap,CHECK_DB=$(BUILD)/bad/macro_overlap.odb $(OPENROAD) flow/check_flow.tcl,overlaps)
+	@$(call spoil,supply_open,$(BUILD)/8_dpl.odb)
+	@$(call expect_miss,supply_open,CHECK_DB=$(BUILD)/bad/supply_open.odb $(OPENROAD) flow/check_flow.tcl,VDDARRAY!)
+	sed 's/u_control.u_shadow.set_\*_reg/u_control.u_shadow.gone_*_reg/' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/unmatched.sdc
+	@$(call expect_miss,unmatched,CHECK_SDC=$(BUILD)/bad/unmatched.sdc $(OPENROAD) flow/check_flow.tcl,not found)
+	sed '/set_output_delay .*pixel.* out_/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/unconstrained.sdc
+	@$(call expect_miss,unconstrained,CHECK_SDC=$(BUILD)/bad/unconstrained.sdc $(OPENROAD) flow/check_flow.tcl,unconstrained)
+	sed 's/clk_pix clk_pix pclk}/clk_pix clk_pix clk_pix}/' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/chain_clock.sdc
+	@$(call expect_miss,chain_clock,CHECK_SDC=$(BUILD)/bad/chain_clock.sdc $(OPENROAD) flow/check_flow.tcl,shifts on pclk)
+
+ci: check check-bad
+
+# a trial global route of the placed design, for congestion and the timing it implies
+congestion: $(BUILD)/8_dpl.odb
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/8_dpl.congestion.log flow/congestion.tcl
+
+early: $(BUILD)/8_dpl.odb
+	cd $(ROOT) && signoff run signoff/nishio_bnr.toml --early $<
+
+# the kit's macro views with the A_DOUT capacitance limit in the right unit
+$(BUILD)/lib:
+	mkdir -p $@
+	for corner in slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C; do \
+	  sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $(KIT)/lib/$(MACRO)_$$corner.lib > $@/$(MACRO)_$$corner.lib; done
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,52 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_lef $platform_dir/lef/$macro_master.lef
+# The kit's macro views give A_DOUT a limit of 6.4e-14 pF, which is 64 fF written in farads. The flow reads
+# copies in the build folder with the unit mended, so that repair does not stop on it.
+set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib build/flow/lib/${macro_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib build/flow/lib/${macro_master}_fast_1p32V_m55C.lib]
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set manufacturing_grid 0.005
+
+# design
+set top nishio_bnr
+set build_dir build/flow
+set sdc_func constraints/nishio_bnr_func.sdc
+set sdc_shift constraints/nishio_bnr_shift.sdc
+
+# floorplan
+set utilization 0.53
+set utilization_growth 0.05
+set aspect_ratio 0.5
+set die_margin 40.0
+
+# macros, four rows of three, measured from the core's west edge
+set macro_west_strip 110.0
+set macro_column_gap 40.0
+set macro_channel 100.0
+set macro_halo 10.0
+set bank_pattern *.g_bank*
+set line_store_pattern *.u_store.*
+set macro_rows {
+  N1 R0 {line_store 0} {line_store 1} {bank 6}
+  N2 R0 {bank 0} {bank 1} {bank 2}
+  S2 MX {bank 3} {bank 4} {bank 5}
+  S1 MX {line_store 2} {line_store 3} {bank 7}
+}
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_band_height 200.0
+
+# scan
+set scan_chain_clocks {clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix pclk}
+
+# placement and routing
+set signal_layers {Metal2 TopMetal1}
+set flow_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}

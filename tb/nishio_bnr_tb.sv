@@ -1,0 +1,2215 @@
+`timescale 1ns / 1ps
+
+module nishio_bnr_tb;
+
+  import bnr_model_pkg::*;
+
+  // register map
+  localparam int ADDR_CTRL = 'h000;
+  localparam int ADDR_STATUS = 'h004;
+  localparam int ADDR_WIDTH = 'h008;
+  localparam int ADDR_HEIGHT = 'h00C;
+  localparam int ADDR_BAYER = 'h010;
+  localparam int ADDR_CENTER_WEIGHT = 'h014;
+  localparam int ADDR_STRENGTH = 'h018;
+  localparam int ADDR_THRESHOLD1 = 'h020;
+  localparam int ADDR_TABLE_ADDR = 'h040;
+  localparam int ADDR_TABLE_WDATA0 = 'h044;
+  localparam int ADDR_TABLE_WDATA1 = 'h048;
+  localparam int ADDR_TABLE_CMD = 'h04C;
+  localparam int ADDR_TABLE_RDATA0 = 'h050;
+  localparam int ADDR_TABLE_RDATA1 = 'h054;
+  localparam int ADDR_ID = 'h058;
+
+  localparam int STATUS_IDLE = 0;
+  localparam int STATUS_SETTINGS_VALID = 1;
+  localparam int STATUS_MBIST_BUSY = 2;
+  localparam int STATUS_PIXEL_RESET = 3;
+  localparam int STATUS_LINE_ERROR = 4;
+
+  localparam bit [3:0] IR_IDCODE = 4'b0001;
+  localparam bit [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam bit [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam bit [3:0] IR_BYPASS = 4'b1111;
+  localparam bit [31:0] IDCODE_VALUE = 32'h1B4E_0001;
+
+  // timing of the bench against each clock
+  localparam real PCLK_PERIOD_NS = 20.0;
+  localparam real TCK_PERIOD_NS = 50.0;
+  localparam real PIX_DRIVE_NS = 1.0;
+  localparam real PIX_RELEASE_NS = 0.4;
+  localparam real PIX_POST_NS = 0.5;
+  localparam real APB_DRIVE_NS = 2.0;
+  localparam real TAP_DRIVE_NS = 5.0;
+  localparam int APB_TIMEOUT = 400;
+  localparam int LATE_SLACK = 4;
+
+  localparam int RATE_FULL = 0;
+  localparam int RATE_QUARTER = 1;
+  localparam int RATE_RANDOM = 2;
+
+  localparam int PIXELS_RANDOM = 0;
+  localparam int PIXELS_SCENE = 1;
+  localparam int PIXELS_FLAT = 2;
+  localparam int PIXELS_EXTREME = 3;
+
+  localparam int WORDS_CURVE = 0;
+  localparam int WORDS_RANDOM = 1;
+  localparam int WORDS_SPARSE = 2;
+
+  localparam int EXPECT_DONE = 0;
+  localparam int EXPECT_REFUSED = 1;
+  localparam int EXPECT_EITHER = 2;
+
+  typedef struct packed {
+    logic [11:0]      width;
+    logic [11:0]      height;
+    logic [1:0]       bayer;
+    logic [15:0]      center_weight;
+    logic [8:0]       strength;
+    logic [6:0][11:0] threshold;
+  } settings_t;
+
+  class frame_record;
+    int        id;
+    int        width;
+    int        height;
+    settings_t settings;
+    int        pixels[$];
+    int        expected[];
+    bit        ready;
+    bit        dropped;
+    bit        full_rate;
+    int        extra_eol_row = -1;
+    int        missing_eol_row = -1;
+    int        reset_at_pixel = -1;
+    longint    start_edge;
+    int        reset_hold = 0;
+  endclass
+
+  logic        clk_pix = 1'b0;
+  logic        rst_pix_n = 1'b1;
+  logic        in_valid = 1'b0;
+  logic        in_sof = 1'b0;
+  logic        in_eol = 1'b0;
+  logic [11:0] in_pixel = '0;
+  logic        out_valid;
+  logic        out_sof;
+  logic        out_eol;
+  logic [11:0] out_pixel;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b1;
+  logic        psel = 1'b0;
+  logic        penable = 1'b0;
+  logic        pwrite = 1'b0;
+  logic [15:0] paddr = '0;
+  logic [31:0] pwdata = '0;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        tck = 1'b0;
+  logic        trst_n = 1'b1;
+  logic        tms = 1'b1;
+  logic        tdi = 1'b0;
+  logic        tdo;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_out;
+
+  nishio_bnr dut (
+    .clk_pix   (clk_pix),
+    .rst_pix_n (rst_pix_n),
+    .in_valid  (in_valid),
+    .in_sof    (in_sof),
+    .in_eol    (in_eol),
+    .in_pixel  (in_pixel),
+    .out_valid (out_valid),
+    .out_sof   (out_sof),
+    .out_eol   (out_eol),
+    .out_pixel (out_pixel),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .tck       (tck),
+    .trst_n    (trst_n),
+    .tms       (tms),
+    .tdi       (tdi),
+    .tdo       (tdo),
+    .test_mode (test_mode),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // run state
+  string      test_name = "";
+  int         seed = 1;
+  bit [31:0]  random_state = 32'h1;
+  int         error_count = 0;
+  int         lanes = 8;
+  int         latency_expected = 23;
+  bnr_model   model;
+
+  // clocks, with phases that keep the three edges apart
+  real        pix_period_ns = 8.417;
+  real        pix_high_ns = 4.208;
+  real        pix_low_ns = 4.209;
+  real        pix_sample_ns = 8.0;
+  longint     pix_edge = 0;
+
+  // expected output stream, in raster order with the edge of each completing position
+  frame_record expect_frame_q[$];
+  int          expect_index_q[$];
+  longint      expect_edge_q[$];
+  bit          pixel_checks_on = 1'b0;
+  int          latency_min = 1 << 30;
+  int          latency_max = -1;
+  longint      outputs_seen = 0;
+  longint      rate_pixels = 0;
+  longint      rate_cycles = 0;
+  longint      rate_line_start = 0;
+
+  // apb outputs during reset
+  bit apb_checks_on = 1'b0;
+
+  // tap state, followed from tms so that tdo can be checked outside the shift states
+  typedef enum int {
+    TAP_RESET, TAP_IDLE, TAP_SELECT_DR, TAP_CAPTURE_DR, TAP_SHIFT_DR, TAP_EXIT1_DR, TAP_PAUSE_DR,
+    TAP_EXIT2_DR, TAP_UPDATE_DR, TAP_SELECT_IR, TAP_CAPTURE_IR, TAP_SHIFT_IR, TAP_EXIT1_IR,
+    TAP_PAUSE_IR, TAP_EXIT2_IR, TAP_UPDATE_IR
+  } tap_state_t;
+
+  tap_state_t tap_state = TAP_RESET;
+  int         tap_reset_hold = 0;
+  bit         tap_checks_on = 1'b0;
+  bit [3:0]   tap_instruction = IR_IDCODE;
+
+  // bench view of the registers, the shadow copy and the tables
+  settings_t  registers;
+  settings_t  shadow;
+  bit         shadow_valid = 1'b0;
+  int         update_flag = 0;
+  bit         mbist_active = 1'b0;
+  bit [63:0]  table_mirror[12][512];
+  bit         table_known[12][512];
+  bit [31:0]  table_address_register = '0;
+  bit [31:0]  table_wdata0_register = '0;
+  bit [31:0]  table_wdata1_register = '0;
+  bit [63:0]  table_rdata_register = '0;
+
+  // loop bounds in variables keep Verilator from unrolling these loops at every call
+  int threshold_count = 7;
+  int plane_count = 4;
+  int band_count = 8;
+  int planes_times_bands = 32;
+  int segment_pairs = 16;
+  int table_banks = 12;
+  int table_words = 512;
+
+  // pixel driver
+  int          pix_release_countdown = 0;
+  bit          idle_noise = 1'b0;
+  frame_record active_frame;
+  int          frame_count = 0;
+  longint      last_frame_end = -100000;
+  int          last_frame_width = 8;
+  int          drive_row = -1;
+  bit          drive_done = 1'b0;
+  longint      drive_last_edge = 0;
+
+  frame_record frame_request;
+  bit          frame_request_accepted;
+  int          frame_request_rate;
+  int          frame_request_hblank;
+  int          frame_request_lead;
+  bit          frame_requested = 1'b0;
+
+  // apb master, one process that serves apb_transfer
+  bit        apb_requested = 1'b0;
+  bit        apb_request_write;
+  int        apb_request_address;
+  bit [31:0] apb_request_data;
+  bit [31:0] apb_result_data;
+  bit        apb_result_error;
+  int        apb_result_waits;
+  bit        apb_result_aborted;
+
+  real       apb_ready_at = -1.0;
+
+  int random_frames = 12;
+  bit fixed_threshold[7];
+  bit upper_bands = 1'b0;
+  int zero_band = 5;
+  int clamp_band = 6;
+  int reset_attempts = 3;
+  int race_attempts = 5;
+
+  // the bench class only posts pin values; module processes drive the pins, because Verilator
+  // does not always re-evaluate combinational logic in the design after a class method writes a signal
+  bit          pix_reset_level = 1'b1;
+  bit          apb_reset_level = 1'b1;
+  bit          tap_reset_level = 1'b1;
+  bit          pix_next_set = 1'b0;
+  bit          pix_next_valid = 1'b0;
+  bit          pix_next_sof = 1'b0;
+  bit          pix_next_eol = 1'b0;
+  logic [11:0] pix_next_pixel = '0;
+  bit          tap_requested = 1'b0;
+  bit          tap_next_tms = 1'b1;
+  bit          tap_next_tdi = 1'b0;
+  bit          tap_sampled = 1'b0;
+
+  // every task and function lives in one class, so that Verilator compiles each of them once
+  // instead of inlining it at every call
+  class bench;
+
+    // errors and random numbers
+    function automatic void fail(string message);
+      error_count++;
+      if (error_count <= 40)
+        $display("BENCH FAIL: %s at %0.3f ns (pixel edge %0d): %s", test_name, $realtime, pix_edge, message);
+      if (error_count == 60) begin
+        $display("BENCH FAIL: %s stopped after %0d errors", test_name, error_count);
+        $finish;
+      end
+    endfunction
+
+    function automatic bit [31:0] random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    function automatic int random_range(int low, int high);
+      return low + int'(random32() % (high - low + 1));
+    endfunction
+
+    function automatic void push_expected(frame_record frame, int r, int c, longint edge_count);
+      expect_frame_q.push_back(frame);
+      expect_index_q.push_back(r * frame.width + c);
+      expect_edge_q.push_back(edge_count);
+    endfunction
+
+    function automatic void drop_expected();
+      foreach (expect_frame_q[i])
+        expect_frame_q[i].dropped = 1'b1;
+      expect_frame_q.delete();
+      expect_index_q.delete();
+      expect_edge_q.delete();
+    endfunction
+
+    function automatic void check_pixel_outputs(longint launch_edge);
+      frame_record frame;
+      int          index;
+      int          r;
+      int          c;
+      int          latency;
+      int          expected;
+      longint      completion;
+
+      if (out_valid) begin
+        if (expect_frame_q.size() == 0) begin
+          fail($sformatf("unexpected output pixel %0d (sof %0b, eol %0b) launched at edge %0d",
+                         out_pixel, out_sof, out_eol, launch_edge));
+          return;
+        end
+        frame = expect_frame_q.pop_front();
+        index = expect_index_q.pop_front();
+        completion = expect_edge_q.pop_front();
+        r = index / frame.width;
+        c = index % frame.width;
+        latency = int'(launch_edge - completion);
+        if (!frame.ready) begin
+          fail($sformatf("no expected values for frame %0d", frame.id));
+        end else begin
+          expected = frame.expected[index];
+          if (out_pixel !== expected[11:0] || out_sof !== (index == 0) || out_eol !== (c == frame.width - 1))
+            fail($sformatf("frame %0d pixel (%0d, %0d): expected %0d sof %0b eol %0b, got %0d sof %0b eol %0b (edge %0d)",
+                           frame.id, r, c, expected, index == 0, c == frame.width - 1,
+                           out_pixel, out_sof, out_eol, launch_edge));
+        end
+        if (latency != latency_expected)
+          fail($sformatf("frame %0d pixel (%0d, %0d): latency %0d edges, expected %0d",
+                         frame.id, r, c, latency, latency_expected));
+        if (latency < latency_min)
+          latency_min = latency;
+        if (latency > latency_max)
+          latency_max = latency;
+        if (frame.full_rate) begin
+          if (c == 0)
+            rate_line_start = launch_edge;
+          if (c == frame.width - 1) begin
+            rate_pixels += frame.width;
+            rate_cycles += launch_edge - rate_line_start + 1;
+          end
+        end
+        outputs_seen++;
+      end else if (out_sof !== 1'b0 || out_eol !== 1'b0 || out_pixel !== 12'd0) begin
+        fail($sformatf("out_sof %0b, out_eol %0b, out_pixel %0d without out_valid", out_sof, out_eol, out_pixel));
+      end
+
+      while (expect_edge_q.size() > 0 && launch_edge > expect_edge_q[0] + latency_expected + LATE_SLACK) begin
+        frame = expect_frame_q.pop_front();
+        index = expect_index_q.pop_front();
+        completion = expect_edge_q.pop_front();
+        fail($sformatf("frame %0d pixel (%0d, %0d) missing, due at edge %0d",
+                       frame.id, index / frame.width, index % frame.width, completion + latency_expected));
+      end
+    endfunction
+
+    function automatic tap_state_t tap_next(tap_state_t state, bit mode);
+      case (state)
+        TAP_RESET:      return mode ? TAP_RESET : TAP_IDLE;
+        TAP_IDLE:       return mode ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_DR:  return mode ? TAP_SELECT_IR : TAP_CAPTURE_DR;
+        TAP_CAPTURE_DR: return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_SHIFT_DR:   return mode ? TAP_EXIT1_DR : TAP_SHIFT_DR;
+        TAP_EXIT1_DR:   return mode ? TAP_UPDATE_DR : TAP_PAUSE_DR;
+        TAP_PAUSE_DR:   return mode ? TAP_EXIT2_DR : TAP_PAUSE_DR;
+        TAP_EXIT2_DR:   return mode ? TAP_UPDATE_DR : TAP_SHIFT_DR;
+        TAP_UPDATE_DR:  return mode ? TAP_SELECT_DR : TAP_IDLE;
+        TAP_SELECT_IR:  return mode ? TAP_RESET : TAP_CAPTURE_IR;
+        TAP_CAPTURE_IR: return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_SHIFT_IR:   return mode ? TAP_EXIT1_IR : TAP_SHIFT_IR;
+        TAP_EXIT1_IR:   return mode ? TAP_UPDATE_IR : TAP_PAUSE_IR;
+        TAP_PAUSE_IR:   return mode ? TAP_EXIT2_IR : TAP_PAUSE_IR;
+        TAP_EXIT2_IR:   return mode ? TAP_UPDATE_IR : TAP_SHIFT_IR;
+        default:        return mode ? TAP_SELECT_DR : TAP_IDLE;
+      endcase
+    endfunction
+
+    function automatic settings_t reset_settings();
+      settings_t settings;
+
+      settings.width = 12'd1600;
+      settings.height = 12'd1200;
+      settings.bayer = 2'd0;
+      settings.center_weight = 16'h0400;
+      settings.strength = 9'd256;
+      for (int i = 0; i < threshold_count; i++)
+        settings.threshold[i] = 12'(512 * (i + 1));
+      return settings;
+    endfunction
+
+    function automatic settings_t make_settings(int width, int height, int bayer, int center_weight,
+                                                int strength, bit band0_only);
+      settings_t settings;
+
+      settings = reset_settings();
+      settings.width = 12'(width);
+      settings.height = 12'(height);
+      settings.bayer = 2'(bayer);
+      settings.center_weight = 16'(center_weight);
+      settings.strength = 9'(strength);
+      if (band0_only)
+        for (int i = 0; i < threshold_count; i++)
+          settings.threshold[i] = 12'd4095;
+      return settings;
+    endfunction
+
+    function automatic void apb_side_reset();
+      registers = reset_settings();
+      update_flag = 0;
+      table_address_register = '0;
+      table_wdata0_register = '0;
+      table_wdata1_register = '0;
+      table_rdata_register = '0;
+    endfunction
+
+    function automatic void invalidate_tables();
+      for (int k = 0; k < table_banks; k++)
+        for (int a = 0; a < table_words; a++)
+          table_known[k][a] = 1'b0;
+    endfunction
+
+    // a pixel reset asserted mid-cycle is released by the pixel driver, 0.4 ns after the edge
+    // that ends its hold, so that the cycle filled next is the first one after the reset
+    function automatic void assert_pixel_reset(int hold_cycles);
+      pix_reset_level = 1'b0;
+      pix_release_countdown = hold_cycles;
+      if (active_frame != null)
+        active_frame.dropped = 1'b1;
+      drop_expected();
+      shadow = reset_settings();
+      shadow_valid = 1'b0;
+      mbist_active = 1'b0;
+      invalidate_tables();
+    endfunction
+
+    task automatic pix_cycle(input bit valid, input bit sof, input bit eol, input int pixel,
+                             output longint sample_edge);
+      @(posedge clk_pix);
+      #(PIX_POST_NS);
+      pix_next_valid = valid;
+      pix_next_sof = sof;
+      pix_next_eol = eol;
+      pix_next_pixel = 12'(pixel);
+      pix_next_set = 1'b1;
+      sample_edge = pix_edge + 1;
+    endtask
+
+    task automatic pix_idle(int cycles);
+      longint sample_edge;
+
+      repeat (cycles)
+        pix_cycle(1'b0, 1'b0, 1'b0, 0, sample_edge);
+    endtask
+
+    // the next pixel driven is sampled at edge pix_edge + 2
+    task automatic wait_cycles_from_end(int gap);
+      while (pix_edge + 2 < last_frame_end + gap)
+        pix_idle(1);
+    endtask
+
+    function automatic void check_tables_cover(frame_record frame);
+      bit used[32];
+      int missing;
+      int pl;
+      int address;
+
+      for (int i = 0; i < planes_times_bands; i++)
+        used[i] = 1'b0;
+      for (int r = 0; r < frame.height; r++)
+        for (int c = 0; c < frame.width; c++)
+          used[model.plane(r, c) * 8 + model.band(frame.pixels[r * frame.width + c])] = 1'b1;
+      missing = -1;
+      for (int i = 0; i < planes_times_bands; i++)
+        if (used[i])
+          for (int k = 0; k < lanes; k++)
+            for (int s = 0; s < segment_pairs; s++) begin
+              pl = i / 8;
+              address = i * 16 + s;
+              if ((k < 8 || pl == 1 || pl == 2) && !table_known[k][address])
+                missing = k * 512 + address;
+            end
+      if (missing >= 0)
+        fail($sformatf("bench: frame %0d uses table word %0d of bank %0d, which is not loaded",
+                       frame.id, missing % 512, missing / 512));
+    endfunction
+
+    function automatic void compute_expected(frame_record frame);
+      int frame_pixels[$];
+      int r;
+      int c;
+
+      model.width = int'(frame.settings.width);
+      model.height = int'(frame.settings.height);
+      model.bayer = int'(frame.settings.bayer);
+      model.center_weight = int'(frame.settings.center_weight);
+      model.strength = int'(frame.settings.strength);
+      for (int i = 0; i < threshold_count; i++)
+        model.threshold[i] = int'(frame.settings.threshold[i]);
+      model.table_word = table_mirror;
+      check_tables_cover(frame);
+      frame_pixels = frame.pixels;
+      frame.expected = new[frame.width * frame.height];
+      for (int i = 0; i < frame.width * frame.height; i++) begin
+        r = i / frame.width;
+        c = i % frame.width;
+        frame.expected[i] = model.filter(frame_pixels, r, c);
+      end
+      frame.ready = 1'b1;
+    endfunction
+
+    function automatic void start_accepted_frame(frame_record frame);
+      if (update_flag == 1) begin
+        shadow = registers;
+        shadow_valid = 1'b1;
+        update_flag = 2;
+      end
+      if (!shadow_valid)
+        fail($sformatf("bench: frame %0d expected to start without valid settings", frame.id));
+      frame.settings = shadow;
+      if (frame.width != int'(shadow.width) || frame.height != int'(shadow.height))
+        fail($sformatf("bench: frame %0d is %0d x %0d but the settings say %0d x %0d",
+                       frame.id, frame.width, frame.height, shadow.width, shadow.height));
+    endfunction
+
+    function automatic frame_record new_frame(int width, int height, int style, int max_value);
+      frame_record frame;
+      int          value;
+      real         wave;
+      int          block;
+
+      frame = new;
+      frame.id = frame_count++;
+      frame.width = width;
+      frame.height = height;
+      block = random_range(0, max_value);
+      for (int r = 0; r < height; r++)
+        for (int c = 0; c < width; c++) begin
+          case (style)
+            PIXELS_SCENE: begin
+              wave = $sin(real'(c) / 41.0 + real'(frame.id)) * $cos(real'(r) / 7.0);
+              value = int'(1400.0 + 900.0 * wave) + 180 * ((r & 1) + (c & 1)) + random_range(-48, 48);
+            end
+            PIXELS_FLAT: begin
+              if (random_range(0, 15) == 0)
+                block = random_range(0, max_value);
+              value = block + random_range(-3, 3);
+            end
+            PIXELS_EXTREME: begin
+              case (random_range(0, 3))
+                0: value = 0;
+                1: value = max_value;
+                2: value = random_range(max_value - 40, max_value);
+                default: value = random_range(0, max_value);
+              endcase
+            end
+            default: value = random_range(0, max_value);
+          endcase
+          if (value < 0)
+            value = 0;
+          if (value > max_value)
+            value = max_value;
+          frame.pixels.push_back(value);
+        end
+      return frame;
+    endfunction
+
+    // drives one frame; an accepted frame queues each output pixel with the edge of the stream
+    // position (r + 2, c + 2) that completes it, flush positions included
+    task automatic drive_frame(frame_record frame, input bit accepted, input int rate, input int hblank,
+                               input int lead);
+      longint sample_edge;
+      longint end_edge;
+      int     w;
+      int     h;
+      int     gap;
+      bit     eol;
+      bit     pushing;
+
+      w = frame.width;
+      h = frame.height;
+      pushing = accepted && !frame.dropped;
+      active_frame = frame;
+      drive_row = -1;
+      drive_done = 1'b0;
+      end_edge = 0;
+      for (int r = 0; r < h; r++) begin
+        drive_row = r;
+        for (int c = 0; c < w; c++) begin
+          if (c == 0)
+            gap = r == 0 ? lead : hblank;
+          else if (rate == RATE_QUARTER)
+            gap = 3;
+          else if (rate == RATE_RANDOM)
+            gap = random_range(0, 3) == 0 ? random_range(1, 4) : 0;
+          else
+            gap = 0;
+          repeat (gap)
+            pix_cycle(1'b0, 1'b0, 1'b0, 0, sample_edge);
+          eol = c == w - 1;
+          if (r == frame.extra_eol_row && c == w - 3)
+            eol = 1'b1;
+          if (r == frame.missing_eol_row && c == w - 1)
+            eol = 1'b0;
+          pix_cycle(1'b1, r == 0 && c == 0, eol, frame.pixels[r * w + c], sample_edge);
+          end_edge = sample_edge;
+          if (r == 0 && c == 0)
+            frame.start_edge = sample_edge;
+          if (r == 0 && c == 0 && accepted)
+            start_accepted_frame(frame);
+          if (frame.reset_at_pixel == r * w + c) begin
+            #(2.3);
+            assert_pixel_reset(frame.reset_hold);
+          end
+          pushing = accepted && !frame.dropped;
+          if (r == 2 && c == 0 && pushing)
+            compute_expected(frame);
+          if (pushing && r >= 2 && c >= 2)
+            push_expected(frame, r - 2, c - 2, sample_edge);
+          if (pushing && r >= 2 && c == w - 1) begin
+            push_expected(frame, r - 2, w - 2, sample_edge + 1);
+            push_expected(frame, r - 2, w - 1, sample_edge + 2);
+          end
+        end
+      end
+      if (pushing) begin
+        for (int c = 2; c < w + 2; c++)
+          push_expected(frame, h - 2, c - 2, end_edge + 3 + c);
+        for (int c = 2; c < w + 2; c++)
+          push_expected(frame, h - 1, c - 2, end_edge + 3 + (w + 2) + c);
+        last_frame_end = end_edge;
+        last_frame_width = w;
+      end
+      drive_last_edge = end_edge;
+      drive_done = 1'b1;
+      pix_cycle(1'b0, 1'b0, 1'b0, 0, sample_edge);
+    endtask
+
+    task automatic send_frame(frame_record frame, input bit accepted, input int rate, input int hblank = 8,
+                              input int lead = 0);
+      frame_request = frame;
+      frame_request_accepted = accepted;
+      frame_request_rate = rate;
+      frame_request_hblank = hblank;
+      frame_request_lead = lead;
+      frame_requested = 1'b1;
+      wait (!frame_requested);
+    endtask
+
+    // sends a frame after the minimum vertical blanking of the previous accepted frame
+    task automatic run_frame(frame_record frame, input bit accepted, input int rate = RATE_FULL,
+                             input int hblank = 8, input int extra_gap = 0);
+      drive_row = -1;
+      drive_done = 1'b0;
+      wait_cycles_from_end(2 * last_frame_width + 40 + extra_gap);
+      pix_idle(8);
+      send_frame(frame, accepted, rate, hblank);
+    endtask
+
+    task automatic wait_drained(int limit = 20000);
+      int waited;
+
+      waited = 0;
+      while (expect_edge_q.size() > 0 && waited < limit) begin
+        @(posedge clk_pix);
+        waited++;
+      end
+      if (expect_edge_q.size() > 0)
+        fail($sformatf("%0d expected output pixels never came", expect_edge_q.size()));
+
+      // STATUS may lag the pixel domain by three pclk cycles
+      repeat (4)
+        @(posedge clk_pix);
+      repeat (4)
+        @(posedge pclk);
+    endtask
+
+    task automatic apb_transfer(input bit write, input int address, input bit [31:0] data,
+                                output bit [31:0] read_data, output bit error, output int waits,
+                                output bit aborted);
+      apb_request_write = write;
+      apb_request_address = address;
+      apb_request_data = data;
+      apb_requested = 1'b1;
+      wait (!apb_requested);
+      read_data = apb_result_data;
+      error = apb_result_error;
+      waits = apb_result_waits;
+      aborted = apb_result_aborted;
+    endtask
+
+    task automatic reg_write(input int address, input bit [31:0] data, input bit expect_error = 1'b0,
+                             input bit may_wait = 1'b0);
+      bit [31:0] read_data;
+      bit        error;
+      int        waits;
+      bit        aborted;
+
+      apb_transfer(1'b1, address, data, read_data, error, waits, aborted);
+      if (aborted)
+        fail($sformatf("write of 0x%03h aborted", address));
+      else if (error != expect_error)
+        fail($sformatf("write of 0x%08h to 0x%03h: pslverr %0b, expected %0b", data, address, error, expect_error));
+      if (waits > 0 && !may_wait)
+        fail($sformatf("write of 0x%03h took %0d wait states", address, waits));
+    endtask
+
+    task automatic reg_read(input int address, output bit [31:0] data, input bit expect_error = 1'b0,
+                            input bit may_wait = 1'b0);
+      bit error;
+      int waits;
+      bit aborted;
+
+      apb_transfer(1'b0, address, 32'h0, data, error, waits, aborted);
+      if (aborted)
+        fail($sformatf("read of 0x%03h aborted", address));
+      else if (error != expect_error)
+        fail($sformatf("read of 0x%03h: pslverr %0b, expected %0b", address, error, expect_error));
+      if (waits > 0 && !may_wait)
+        fail($sformatf("read of 0x%03h took %0d wait states", address, waits));
+    endtask
+
+    task automatic reg_check(input int address, input bit [31:0] expected, input bit [31:0] mask = '1,
+                             input bit expect_error = 1'b0);
+      bit [31:0] data;
+
+      reg_read(address, data, expect_error);
+      if ((data & mask) !== (expected & mask))
+        fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h (mask 0x%08h)", address, data, expected, mask));
+    endtask
+
+    task automatic read_status(output bit [31:0] status);
+      reg_read(ADDR_STATUS, status);
+    endtask
+
+    task automatic check_status_bit(input int position, input bit expected, input string what);
+      bit [31:0] status;
+
+      read_status(status);
+      if (status[position] !== expected)
+        fail($sformatf("STATUS bit %0d (%s) is %0b, expected %0b (STATUS 0x%02h)", position, what,
+                       status[position], expected, status));
+    endtask
+
+    task automatic poll_status_bit(input int position, input bit expected, input string what, input int limit = 40);
+      bit [31:0] status;
+      int        tries;
+
+      tries = 0;
+      read_status(status);
+      while (status[position] !== expected && tries < limit) begin
+        read_status(status);
+        tries++;
+      end
+      if (status[position] !== expected)
+        fail($sformatf("STATUS bit %0d (%s) stayed %0b", position, what, status[position]));
+    endtask
+
+    function automatic bit is_shadowed(int address);
+      return address >= ADDR_WIDTH && address <= ADDR_STRENGTH || address >= ADDR_THRESHOLD1 && address <= 'h038;
+    endfunction
+
+    task automatic wait_update_cleared();
+      bit [31:0] data;
+      int        tries;
+
+      tries = 0;
+      reg_read(ADDR_CTRL, data);
+      while (data[0] && tries < 40) begin
+        reg_read(ADDR_CTRL, data);
+        tries++;
+      end
+      if (data[0])
+        fail("CTRL.UPDATE stayed set after the frame start that took the copy");
+      update_flag = 0;
+    endtask
+
+    // a write to a shadowed register is refused while CTRL.UPDATE is set
+    task automatic write_setting(input int address, input bit [31:0] value);
+      bit refused;
+
+      if (update_flag == 2)
+        wait_update_cleared();
+      refused = update_flag == 1;
+      reg_write(address, value, refused);
+      if (!refused)
+        case (address)
+          ADDR_WIDTH:         registers.width = value[11:0];
+          ADDR_HEIGHT:        registers.height = value[11:0];
+          ADDR_BAYER:         registers.bayer = value[1:0];
+          ADDR_CENTER_WEIGHT: registers.center_weight = value[15:0];
+          ADDR_STRENGTH:      registers.strength = value[8:0];
+          default:            registers.threshold[(address - ADDR_THRESHOLD1) / 4] = value[11:0];
+        endcase
+    endtask
+
+    task automatic write_settings(settings_t settings);
+      write_setting(ADDR_WIDTH, 32'(settings.width));
+      write_setting(ADDR_HEIGHT, 32'(settings.height));
+      write_setting(ADDR_BAYER, 32'(settings.bayer));
+      write_setting(ADDR_CENTER_WEIGHT, 32'(settings.center_weight));
+      write_setting(ADDR_STRENGTH, 32'(settings.strength));
+      for (int i = 0; i < threshold_count; i++)
+        write_setting(ADDR_THRESHOLD1 + 4 * i, 32'(settings.threshold[i]));
+    endtask
+
+    task automatic check_registers(settings_t settings);
+      reg_check(ADDR_WIDTH, 32'(settings.width));
+      reg_check(ADDR_HEIGHT, 32'(settings.height));
+      reg_check(ADDR_BAYER, 32'(settings.bayer));
+      reg_check(ADDR_CENTER_WEIGHT, 32'(settings.center_weight));
+      reg_check(ADDR_STRENGTH, 32'(settings.strength));
+      for (int i = 0; i < threshold_count; i++)
+        reg_check(ADDR_THRESHOLD1 + 4 * i, 32'(settings.threshold[i]));
+    endtask
+
+    task automatic request_update();
+      if (update_flag == 2)
+        wait_update_cleared();
+      reg_write(ADDR_CTRL, 32'h1);
+      update_flag = 1;
+    endtask
+
+    task automatic configure(settings_t settings);
+      write_settings(settings);
+      request_update();
+    endtask
+
+    // table access
+    task automatic set_table_address(int bank, int word);
+      bit [31:0] value;
+
+      value = {12'h0, 4'(bank), 7'h0, 9'(word)};
+      if (value != table_address_register) begin
+        reg_write(ADDR_TABLE_ADDR, value);
+        table_address_register = value;
+      end
+    endtask
+
+    task automatic check_table_outcome(input string what, input int outcome, input bit error, input int waits,
+                                       input bit aborted);
+      if (aborted)
+        fail($sformatf("table %s was aborted", what));
+      else if (outcome == EXPECT_DONE && error)
+        fail($sformatf("table %s refused with pslverr", what));
+      else if (outcome == EXPECT_REFUSED && !error)
+        fail($sformatf("table %s performed, expected pslverr", what));
+    endtask
+
+    task automatic table_write(input int bank, input int word, input bit [63:0] data, input int outcome,
+                               output bit performed);
+      bit [31:0] read_data;
+      bit        error;
+      int        waits;
+      bit        aborted;
+
+      set_table_address(bank, word);
+      if (data[31:0] != table_wdata0_register) begin
+        reg_write(ADDR_TABLE_WDATA0, data[31:0]);
+        table_wdata0_register = data[31:0];
+      end
+      if (data[63:32] != table_wdata1_register) begin
+        reg_write(ADDR_TABLE_WDATA1, data[63:32]);
+        table_wdata1_register = data[63:32];
+      end
+      apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h1, read_data, error, waits, aborted);
+      check_table_outcome($sformatf("write of bank %0d word %0d", bank, word), outcome, error, waits, aborted);
+      performed = !aborted && !error;
+      if (performed) begin
+        table_mirror[bank][word] = data;
+        table_known[bank][word] = 1'b1;
+      end
+    endtask
+
+    task automatic table_read(input int bank, input int word, input int outcome, output bit [63:0] data,
+                              output bit performed);
+      bit [31:0] read_data;
+      bit        error;
+      int        waits;
+      bit        aborted;
+
+      set_table_address(bank, word);
+      apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h2, read_data, error, waits, aborted);
+      check_table_outcome($sformatf("read of bank %0d word %0d", bank, word), outcome, error, waits, aborted);
+      performed = !aborted && !error;
+      reg_read(ADDR_TABLE_RDATA0, read_data);
+      data[31:0] = read_data;
+      reg_read(ADDR_TABLE_RDATA1, read_data);
+      data[63:32] = read_data;
+      if (!performed && data != table_rdata_register)
+        fail($sformatf("refused table read changed TABLE_RDATA from 0x%016h to 0x%016h", table_rdata_register, data));
+      if (performed) begin
+        if (table_known[bank][word] && data != table_mirror[bank][word])
+          fail($sformatf("table bank %0d word %0d read 0x%016h, expected 0x%016h", bank, word, data,
+                         table_mirror[bank][word]));
+        table_rdata_register = data;
+      end
+    endtask
+
+    task automatic table_write_ok(int bank, int word, bit [63:0] data);
+      bit performed;
+
+      table_write(bank, word, data, EXPECT_DONE, performed);
+    endtask
+
+    task automatic table_check(int bank, int word);
+      bit [63:0] data;
+      bit        performed;
+
+      table_read(bank, word, EXPECT_DONE, data, performed);
+    endtask
+
+    function automatic int curve(real gain, real rate, int segment);
+      real value;
+
+      value = gain * $pow(2.0, -rate * real'(segment));
+      return value < 1.0 ? 0 : int'(value);
+    endfunction
+
+    function automatic bit [63:0] make_word(int style, int bank, int pl, int band, int pair);
+      real gain;
+      real rate;
+      int  base_even;
+      int  base_odd;
+      int  base_next;
+
+      // sparse tables: red and blue words of the zero band are 0, the clamp band mostly clamps to 0
+      if (style == WORDS_SPARSE && band == zero_band && (pl == 0 || pl == 3))
+        return 64'h0;
+      if (style == WORDS_SPARSE && band == clamp_band)
+        return {16'hFFFF, 16'(random_range(0, 255)), 16'(random_range(1024, 65535)), 16'(random_range(0, 300))};
+      if (style == WORDS_CURVE || style == WORDS_SPARSE && band % 4 != 3) begin
+        gain = bank == 1 || bank == 3 || bank == 4 || bank == 6 ? 52000.0 : bank < 8 ? 36000.0 : 44000.0;
+        rate = 0.22 + 0.05 * real'(band) + 0.03 * real'(pl);
+        base_even = curve(gain, rate, 2 * pair);
+        base_odd = curve(gain, rate, 2 * pair + 1);
+        base_next = curve(gain, rate, 2 * pair + 2);
+        return {16'(base_odd - base_next), 16'(base_odd), 16'(base_even - base_odd), 16'(base_even)};
+      end
+      return {random32(), random32()};
+    endfunction
+
+    // loads every word that the given bands use; diagonal banks hold the green planes only
+    task automatic load_tables(bit [7:0] bands, int style);
+      for (int k = 0; k < lanes; k++)
+        for (int pl = 0; pl < plane_count; pl++)
+          if (k < 8 || pl == 1 || pl == 2)
+            for (int b = 0; b < band_count; b++)
+              if (bands[b])
+                for (int s = 0; s < segment_pairs; s++)
+                  table_write_ok(k, pl * 128 + b * 16 + s, make_word(style, k, pl, b, s));
+    endtask
+
+    // tap master
+    task automatic tap_step(input bit mode, input bit data, output bit sampled);
+      tap_next_tms = mode;
+      tap_next_tdi = data;
+      tap_requested = 1'b1;
+      wait (!tap_requested);
+      sampled = tap_sampled;
+    endtask
+
+    task automatic tap_idle(int cycles);
+      bit sampled;
+
+      repeat (cycles)
+        tap_step(tms, 1'b0, sampled);
+    endtask
+
+    task automatic tap_reset_by_tms();
+      bit sampled;
+
+      repeat (5)
+        tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      tap_instruction = IR_IDCODE;
+    endtask
+
+    task automatic tap_shift_ir(input bit [3:0] code, output bit [3:0] captured);
+      bit sampled;
+
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      for (int i = 0; i < 4; i++) begin
+        tap_step(i == 3, code[i], sampled);
+        captured[i] = sampled;
+      end
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      tap_instruction = code;
+    endtask
+
+    task automatic tap_load_ir(bit [3:0] code);
+      bit [3:0] captured;
+
+      tap_shift_ir(code, captured);
+      if (captured !== 4'b0001)
+        fail($sformatf("Capture-IR gave %04b, expected 0001", captured));
+    endtask
+
+    task automatic tap_shift_dr(input int length, input bit [63:0] data, output bit [63:0] captured);
+      bit sampled;
+
+      captured = '0;
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      for (int i = 0; i < length; i++) begin
+        tap_step(i == length - 1, data[i], sampled);
+        captured[i] = sampled;
+      end
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+    endtask
+
+    task automatic mbist_write_run(input bit run, output bit previous);
+      bit [63:0] captured;
+
+      if (tap_instruction != IR_MBIST_CTRL)
+        tap_load_ir(IR_MBIST_CTRL);
+      tap_shift_dr(1, 64'(run), captured);
+      previous = captured[0];
+    endtask
+
+    task automatic mbist_read_status(output bit busy, output bit done, output bit [15:0] fails);
+      bit [63:0] captured;
+
+      if (tap_instruction != IR_MBIST_STATUS)
+        tap_load_ir(IR_MBIST_STATUS);
+      tap_shift_dr(lanes + 6, 64'h0, captured);
+      busy = captured[0];
+      done = captured[1];
+      fails = 16'(captured >> 2);
+    endtask
+
+    task automatic mbist_wait(input bit want_busy, input bit want_done, input int limit, input string what);
+      bit        busy;
+      bit        done;
+      bit [15:0] fails;
+      int        tries;
+
+      tries = 0;
+      mbist_read_status(busy, done, fails);
+      while ((busy !== want_busy || done !== want_done) && tries < limit) begin
+        mbist_read_status(busy, done, fails);
+        tries++;
+      end
+      if (busy !== want_busy || done !== want_done)
+        fail($sformatf("%s: MBIST_STATUS BUSY %0b DONE %0b, expected %0b %0b", what, busy, done, want_busy, want_done));
+      if (done && fails != 0)
+        fail($sformatf("%s: MBIST fail flags 0x%04h on good memories", what, fails));
+    endtask
+
+    // resets and the first look at the block
+    task automatic bring_up();
+      bit [31:0] id;
+
+      #0.2;
+      pix_reset_level = 1'b0;
+      apb_reset_level = 1'b0;
+      tap_reset_level = 1'b0;
+      apb_side_reset();
+      shadow = reset_settings();
+      invalidate_tables();
+      for (int k = 0; k < table_banks; k++)
+        for (int a = 0; a < table_words; a++)
+          table_mirror[k][a] = '0;
+      #2.0;
+      pixel_checks_on = 1'b1;
+      apb_checks_on = 1'b1;
+      tap_checks_on = 1'b1;
+      repeat (3)
+        @(posedge pclk);
+      #7.0;
+      apb_reset_level = 1'b1;
+      @(posedge clk_pix);
+      #3.1;
+      pix_reset_level = 1'b1;
+      @(posedge tck);
+      #20.0;
+      tap_reset_level = 1'b1;
+      repeat (4)
+        @(posedge tck);
+      reg_read(ADDR_ID, id);
+      lanes = int'(id[15:8]);
+      if (id[31:16] != 16'h4E42 || id[7:0] != 8'h01 || (lanes != 8 && lanes != 12)) begin
+        fail($sformatf("ID reads 0x%08h", id));
+        lanes = 8;
+      end
+      latency_expected = lanes + 15;
+      model = new(lanes);
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b0, "SETTINGS_VALID");
+      check_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      tap_step(1'b0, 1'b0, id[0]);
+    endtask
+
+    task automatic finish_run();
+      wait_drained();
+      pix_idle(40);
+      if (outputs_seen > 0) begin
+        if (latency_min != latency_max)
+          fail($sformatf("latency varies from %0d to %0d edges", latency_min, latency_max));
+        $display("FIGURE latency_cycles %0d", latency_max);
+      end
+      $display("%s: %0d output pixels checked, %0d frames", test_name, outputs_seen, frame_count);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %s with %0d errors", test_name, error_count);
+      $finish;
+    endtask
+
+    // full-rate lines, the workload for throughput and power
+    task automatic test_workload();
+      frame_record frame;
+      settings_t   settings;
+      int          width;
+      int          height;
+
+      if (!$value$plusargs("width=%d", width))
+        width = 1600;
+      if (!$value$plusargs("height=%d", height))
+        height = 6;
+      settings = make_settings(width, height, 0, 'h0400, 256, 1'b1);
+      write_settings(settings);
+      load_tables(8'h01, WORDS_CURVE);
+      request_update();
+      reg_check(ADDR_CTRL, 32'h1);
+      frame = new_frame(width, height, PIXELS_SCENE, 4094);
+      frame.full_rate = 1'b1;
+      pix_idle(8);
+      $display("FIGURE stream_start_ns %0d", longint'($realtime));
+      send_frame(frame, 1'b1, RATE_FULL, 8);
+      wait_drained();
+      $display("FIGURE stream_end_ns %0d", longint'($realtime));
+      wait_update_cleared();
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      if (rate_cycles == 0)
+        fail("no full-rate output line was seen");
+      else
+        $display("FIGURE pixels_per_kcycle %0d", (rate_pixels * 1000 + rate_cycles / 2) / rate_cycles);
+    endtask
+
+    // one valid pixel in four cycles
+    task automatic test_quarter();
+      frame_record frame;
+      settings_t   settings;
+      int          width;
+      int          height;
+
+      if (!$value$plusargs("width=%d", width))
+        width = 160;
+      if (!$value$plusargs("height=%d", height))
+        height = 6;
+      settings = make_settings(width, height, 1, 'h0300, 224, 1'b1);
+      write_settings(settings);
+      load_tables(8'h01, WORDS_CURVE);
+      request_update();
+      frame = new_frame(width, height, PIXELS_SCENE, 4094);
+      pix_idle(8);
+      $display("FIGURE stream_start_ns %0d", longint'($realtime));
+      send_frame(frame, 1'b1, RATE_QUARTER, 11);
+      settings = make_settings(40, 4, 2, 'h0180, 256, 1'b1);
+      configure(settings);
+      run_frame(new_frame(40, 4, PIXELS_RANDOM, 4094), 1'b1, RATE_QUARTER, 11);
+      wait_drained();
+      $display("FIGURE stream_end_ns %0d", longint'($realtime));
+    endtask
+
+    // a long idle stretch closes the root gate; a table write and an update follow in blanking
+    task automatic test_idle();
+      frame_record frame;
+      settings_t   settings;
+      int          idle_cycles;
+
+      if (!$value$plusargs("idle_cycles=%d", idle_cycles))
+        idle_cycles = 3000;
+      settings = make_settings(32, 6, 0, 'h0400, 256, 1'b1);
+      write_settings(settings);
+      load_tables(8'h01, WORDS_CURVE);
+      request_update();
+      run_frame(new_frame(32, 6, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+      wait_update_cleared();
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      $display("FIGURE idle_start_ns %0d", longint'($realtime));
+      pix_idle(idle_cycles);
+      $display("FIGURE idle_end_ns %0d", longint'($realtime));
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
+      check_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      for (int pl = 0; pl < plane_count; pl++)
+        for (int s = 0; s < segment_pairs; s++)
+          table_write_ok(3, pl * 128 + s, make_word(WORDS_RANDOM, 3, pl, 0, s));
+      table_check(3, 5);
+      settings = make_settings(24, 4, 2, 'h0155, 200, 1'b1);
+      configure(settings);
+      reg_check(ADDR_CTRL, 32'h1);
+      pix_idle(6);
+      frame = new_frame(24, 4, PIXELS_RANDOM, 4094);
+      send_frame(frame, 1'b1, RATE_FULL);
+      wait_drained();
+      wait_update_cleared();
+    endtask
+
+    function automatic settings_t random_settings(int width, int height);
+      settings_t settings;
+
+      settings = make_settings(width, height, random_range(0, 3), 0, 0, 1'b0);
+      case (random_range(0, 5))
+        0: settings.center_weight = 16'h0000;
+        1: settings.center_weight = 16'hFFFF;
+        2: settings.center_weight = 16'h0400;
+        3: settings.center_weight = 16'(random_range(0, 'h100));
+        default: settings.center_weight = 16'(random32());
+      endcase
+      case (random_range(0, 5))
+        0: settings.strength = 9'd0;
+        1: settings.strength = 9'd256;
+        2: settings.strength = 9'd511;
+        3: settings.strength = 9'd257;
+        default: settings.strength = 9'(random_range(0, 256));
+      endcase
+      set_band_half(settings);
+      for (int n = 0; n < 3; n++)
+        case (random_range(0, 7))
+          0: settings.threshold[free_threshold(settings)] = 12'd0;
+          1: settings.threshold[free_threshold(settings)] = 12'd4095;
+          default: settings.threshold[free_threshold(settings)] = 12'(random_range(0, 4095));
+        endcase
+      return settings;
+    endfunction
+
+    // the random runs load half of the bands: four thresholds are fixed so that every centre falls
+    // in bands 0 to 3 (pixels below 4095) or 4 to 7, and the other three are random and unsorted
+    function automatic void set_band_half(ref settings_t settings);
+      for (int i = 0; i < threshold_count; i++)
+        settings.threshold[i] = upper_bands ? 12'd0 : 12'd4095;
+      for (int i = 0; i < threshold_count; i++)
+        fixed_threshold[i] = 1'b1;
+    endfunction
+
+    function automatic int free_threshold(ref settings_t settings);
+      int position;
+
+      position = random_range(0, 6);
+      while (!fixed_threshold[position])
+        position = (position + 1) % 7;
+      fixed_threshold[position] = 1'b0;
+      return position;
+    endfunction
+
+    // random frames, settings, tables and valid patterns
+    task automatic test_random();
+      frame_record frame;
+      settings_t   settings;
+      int          width;
+      int          height;
+      int          rate;
+      int          maximum;
+      longint      sample_edge;
+
+      if (!$value$plusargs("frames=%d", random_frames))
+        random_frames = 12;
+      upper_bands = seed % 2 == 0;
+      zero_band = upper_bands ? 5 : 1;
+      clamp_band = zero_band + 1;
+      maximum = upper_bands ? 4095 : 4094;
+      idle_noise = 1'b1;
+      load_tables(upper_bands ? 8'hF0 : 8'h0F, WORDS_SPARSE);
+      for (int i = 0; i < random_frames; i++) begin
+        if (i == 3) begin
+          // centre weight 0 and zero red and blue words in the zero band: S = 0 for those windows
+          settings = make_settings(2 * random_range(4, 16), 4, random_range(0, 3), 0, random_range(0, 300), 1'b0);
+          set_band_half(settings);
+          settings.threshold[free_threshold(settings)] = 12'd100;
+          settings.threshold[free_threshold(settings)] = 12'd4000;
+          settings.threshold[free_threshold(settings)] = 12'd4050;
+          configure(settings);
+          frame = new_frame(settings.width, settings.height, PIXELS_RANDOM, maximum);
+          foreach (frame.pixels[j])
+            if (random_range(0, 9) != 0)
+              frame.pixels[j] = random_range(520, 3980);
+          run_frame(frame, 1'b1, RATE_RANDOM, random_range(8, 14), random_range(0, 30));
+          continue;
+        end
+        if (i == 9) begin
+          // the widest line fills every word of a line buffer
+          settings = random_settings(2560, 4);
+          configure(settings);
+          run_frame(new_frame(2560, 4, PIXELS_RANDOM, maximum), 1'b1, RATE_FULL, 8);
+          continue;
+        end
+        if (i % 4 != 1 || i == 1) begin
+          width = 2 * random_range(4, 24);
+          height = 2 * random_range(2, 4);
+          settings = random_settings(width, height);
+          configure(settings);
+        end else begin
+          width = int'(shadow.width);
+          height = int'(shadow.height);
+        end
+        frame = new_frame(width, height, random_range(0, 3), maximum);
+        if (i == 6) begin
+          frame.extra_eol_row = 1;
+          frame.missing_eol_row = 2;
+        end
+        rate = random_range(0, 2) == 0 ? RATE_FULL : RATE_RANDOM;
+        run_frame(frame, 1'b1, rate, random_range(8, 14), random_range(0, 30));
+        if (i == 5 || i == 6 || i == 7) begin
+          wait_drained();
+          check_status_bit(STATUS_LINE_ERROR, i == 6, "LINE_ERROR");
+        end
+        if (i == 7) begin
+          // stray pixels outside a frame are dropped
+          pix_idle(2 * width + 40);
+          for (int j = 0; j < 30; j++) begin
+            pix_cycle(1'b1, 1'b0, j % 7 == 6, random_range(0, 4095), sample_edge);
+            if (j % 3 == 2)
+              pix_idle(1);
+          end
+          pix_idle(20);
+        end
+      end
+      wait_drained();
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+    endtask
+
+    // windows on all four edges, every Bayer phase, smallest and odd widths
+    task automatic test_border();
+      settings_t settings;
+      int        odd_width[$] = '{14, 22, 26, 18};
+      int        width;
+      int        height;
+
+      load_tables(8'h01, WORDS_RANDOM);
+      for (int bayer = 0; bayer < odd_width.size(); bayer++)
+        for (int size = 0; size < 2; size++) begin
+          width = size == 0 ? 8 : odd_width[bayer];
+          height = size == 0 ? 4 : 6;
+          settings = make_settings(width, height, bayer, random_range(1, 'h200), 256, 1'b1);
+          configure(settings);
+          run_frame(new_frame(width, height, bayer % 2 == 0 ? PIXELS_RANDOM : PIXELS_EXTREME, 4094), 1'b1);
+        end
+      settings = make_settings(10, 4, 3, 'h0100, 256, 1'b1);
+      configure(settings);
+      run_frame(new_frame(10, 4, PIXELS_RANDOM, 4094), 1'b1, RATE_RANDOM);
+    endtask
+
+    task automatic send_after_gap(frame_record frame, input int gap);
+      longint previous_end;
+
+      previous_end = last_frame_end;
+      wait_cycles_from_end(gap);
+      send_frame(frame, 1'b1, RATE_FULL, 8);
+      if (frame.start_edge - previous_end != gap)
+        fail($sformatf("bench: frame %0d started %0d cycles after the last pixel, not %0d", frame.id,
+                       frame.start_edge - previous_end, gap));
+    endtask
+
+    // minimum horizontal and vertical blanking, and frame starts that come too early
+    task automatic test_blanking();
+      frame_record frame;
+      settings_t   settings;
+      int          width;
+
+      width = 26;
+      settings = make_settings(width, 6, 1, 'h0200, 256, 1'b1);
+      write_settings(settings);
+      load_tables(8'h01, WORDS_CURVE);
+      request_update();
+      pix_idle(8);
+      send_frame(new_frame(width, 6, PIXELS_SCENE, 4094), 1'b1, RATE_FULL, 8);
+
+      // next frame at exactly 2 W + 40; new settings written while it runs
+      frame = new_frame(width, 6, PIXELS_RANDOM, 4094);
+      drive_row = -1;
+      fork
+        send_after_gap(frame, 2 * width + 40);
+        begin
+          wait (drive_row >= 1);
+          settings = make_settings(12, 4, 3, 'h0380, 128, 1'b1);
+          configure(settings);
+        end
+      join
+      send_after_gap(new_frame(12, 4, PIXELS_RANDOM, 4094), 2 * width + 40);
+      width = 12;
+      send_after_gap(new_frame(12, 4, PIXELS_EXTREME, 4094), 2 * width + 40);
+
+      // a frame start during the flush is refused
+      wait_cycles_from_end(10);
+      send_frame(new_frame(12, 4, PIXELS_RANDOM, 4094), 1'b0, RATE_FULL, 8);
+      pix_idle(2 * width + 40);
+      send_frame(new_frame(12, 4, PIXELS_SCENE, 4094), 1'b1, RATE_FULL, 8);
+
+      // and so is one while the last pixels drain
+      wait_cycles_from_end(2 * width + 6 + latency_expected / 2);
+      send_frame(new_frame(12, 4, PIXELS_RANDOM, 4094), 1'b0, RATE_FULL, 8);
+      pix_idle(2 * width + 40);
+      run_frame(new_frame(12, 4, PIXELS_RANDOM, 4094), 1'b1, RATE_FULL, 8);
+      wait_drained();
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+    endtask
+
+    task automatic prepare_table_write(int bank, int word, bit [63:0] data);
+      set_table_address(bank, word);
+      if (data[31:0] != table_wdata0_register) begin
+        reg_write(ADDR_TABLE_WDATA0, data[31:0]);
+        table_wdata0_register = data[31:0];
+      end
+      if (data[63:32] != table_wdata1_register) begin
+        reg_write(ADDR_TABLE_WDATA1, data[63:32]);
+        table_wdata1_register = data[63:32];
+      end
+    endtask
+
+    task automatic reload_and_run(settings_t settings, bit [7:0] bands);
+      load_tables(bands, WORDS_CURVE);
+      request_update();
+      run_frame(new_frame(settings.width, settings.height, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+      wait_update_cleared();
+    endtask
+
+    // rst_pix_n alone: mid-frame, during a table access, during MBIST, with an update pending
+    task automatic test_pixel_reset();
+      frame_record frame;
+      settings_t   settings;
+      bit          performed;
+      bit          previous;
+      bit          busy;
+      bit          done;
+      bit [15:0]   fails;
+      bit [63:0]   data;
+      bit [63:0]   word;
+      bit [31:0]   status;
+
+      settings = make_settings(24, 6, 0, 'h0300, 240, 1'b1);
+      write_settings(settings);
+      load_tables(8'h01, WORDS_CURVE);
+      request_update();
+      run_frame(new_frame(24, 6, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+      wait_update_cleared();
+
+      // mid-frame
+      word = {random32(), random32()};
+      prepare_table_write(2, 7, word);
+      frame = new_frame(24, 6, PIXELS_RANDOM, 4094);
+      frame.reset_at_pixel = 3 * 24 + 10;
+      frame.reset_hold = 6;
+      fork
+        run_frame(frame, 1'b1);
+        begin
+          wait (rst_pix_n === 1'b0);
+          wait (rst_pix_n === 1'b1);
+          table_write(2, 7, word, EXPECT_EITHER, performed);
+        end
+      join
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b0, "SETTINGS_VALID");
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      run_frame(new_frame(24, 6, PIXELS_RANDOM, 4094), 1'b0);
+      pix_idle(2 * 24 + 40);
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b0, "SETTINGS_VALID");
+      reload_and_run(settings, 8'h01);
+
+      // a table read waiting for its acknowledge ends with pslverr
+      word = {random32(), random32()};
+      prepare_table_write(1, 5, word);
+      fork
+        begin
+          table_read(1, 5, EXPECT_REFUSED, data, performed);
+          read_status(status);
+          if (!status[STATUS_PIXEL_RESET] || status[STATUS_IDLE] || status[STATUS_SETTINGS_VALID])
+            fail($sformatf("STATUS 0x%02h during a pixel reset", status));
+          if (rst_pix_n === 1'b1)
+            fail("bench: the refused table read outlasted the pixel reset");
+          wait (rst_pix_n === 1'b1);
+          table_write(1, 5, word, EXPECT_EITHER, performed);
+        end
+        begin
+          wait (psel === 1'b1 && penable === 1'b1 && paddr == 16'(ADDR_TABLE_CMD));
+          #1.0;
+          assert_pixel_reset(40);
+          pix_idle(39);
+          send_frame(new_frame(8, 4, PIXELS_RANDOM, 4094), 1'b0, RATE_FULL);
+        end
+      join
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+
+      // a pulse of one cycle must not hang the bus
+      set_table_address(1, 6);
+      fork
+        table_read(1, 6, EXPECT_EITHER, data, performed);
+        begin
+          wait (psel === 1'b1 && penable === 1'b1 && paddr == 16'(ADDR_TABLE_CMD));
+          #1.0;
+          assert_pixel_reset(1);
+          pix_idle(1);
+        end
+      join
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      reload_and_run(settings, 8'h01);
+
+      // during MBIST
+      mbist_write_run(1'b1, previous);
+      mbist_active = 1'b1;
+      invalidate_tables();
+      mbist_wait(1'b1, 1'b0, 20, "MBIST started");
+      tap_idle(20);
+      assert_pixel_reset(8);
+      pix_idle(7);
+      fork
+        send_frame(new_frame(8, 4, PIXELS_RANDOM, 4094), 1'b0, RATE_FULL);
+        begin
+          wait (rst_pix_n === 1'b1);
+          reg_read(ADDR_STATUS, status);
+        end
+      join
+      mbist_read_status(busy, done, fails);
+      if (done)
+        fail("MBIST_STATUS.DONE set after a pixel reset during the test");
+      mbist_write_run(1'b0, previous);
+      mbist_wait(1'b0, 1'b0, 40, "MBIST after pixel reset");
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      mbist_active = 1'b0;
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      reload_and_run(settings, 8'h01);
+
+      // with an update pending: the flag survives and the first frame after the reset takes the copy
+      settings = make_settings(16, 4, 1, 'h0280, 256, 1'b1);
+      write_settings(settings);
+      request_update();
+      assert_pixel_reset(5);
+      pix_idle(4);
+      fork
+        send_frame(new_frame(16, 4, PIXELS_RANDOM, 4094), 1'b0, RATE_FULL);
+        begin
+          wait (rst_pix_n === 1'b1);
+          reg_check(ADDR_CTRL, 32'h1);
+        end
+      join
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b0, "SETTINGS_VALID");
+      reg_check(ADDR_CTRL, 32'h1);
+      load_tables(8'h01, WORDS_CURVE);
+      run_frame(new_frame(16, 4, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+      wait_update_cleared();
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
+    endtask
+
+    task automatic release_apb_reset(int cycles);
+      repeat (cycles)
+        @(posedge pclk);
+      #0.5;
+      apb_reset_level = 1'b1;
+      apb_ready_at = $realtime;
+    endtask
+
+    // presetn alone: mid-traffic and during a waiting table access
+    task automatic test_apb_reset();
+      frame_record frame;
+      settings_t   settings;
+      settings_t   defaults;
+      bit [31:0]   data;
+      bit [63:0]   word;
+      bit          error;
+      int          waits;
+      bit          aborted;
+      real         delay;
+
+      defaults = reset_settings();
+      settings = make_settings(32, 6, 1, 'h0300, 200, 1'b1);
+      write_settings(settings);
+      load_tables(8'h01, WORDS_CURVE);
+      request_update();
+      run_frame(new_frame(32, 6, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+      wait_update_cleared();
+
+      // mid-traffic, with a register read cut by the reset
+      frame = new_frame(32, 6, PIXELS_SCENE, 4094);
+      drive_row = -1;
+      fork
+        run_frame(frame, 1'b1);
+        begin
+          wait (drive_row >= 2);
+          check_status_bit(STATUS_IDLE, 1'b0, "IDLE");
+          fork
+            begin
+              apb_transfer(1'b0, ADDR_ID, 32'h0, data, error, waits, aborted);
+              if (!aborted)
+                fail("read during presetn completed");
+            end
+            begin
+              wait (psel === 1'b1 && penable === 1'b1);
+              #3.0;
+              apb_reset_level = 1'b0;
+              apb_side_reset();
+            end
+          join
+          release_apb_reset(4);
+          reg_read(ADDR_WIDTH, data, 1'b0, 1'b1);
+          if (data != 32'd1600)
+            fail($sformatf("WIDTH reads %0d after presetn, expected 1600", data));
+        end
+      join
+      check_registers(defaults);
+      reg_check(ADDR_CTRL, 32'h0);
+      reg_check(ADDR_TABLE_ADDR, 32'h0);
+      reg_check(ADDR_TABLE_WDATA0, 32'h0);
+      reg_check(ADDR_TABLE_WDATA1, 32'h0);
+      reg_check(ADDR_TABLE_RDATA0, 32'h0);
+      reg_check(ADDR_TABLE_RDATA1, 32'h0);
+      wait_drained();
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
+
+      // the filter keeps the settings it holds
+      run_frame(new_frame(32, 6, PIXELS_RANDOM, 4094), 1'b1);
+      wait_drained();
+
+      // a table read waiting for its acknowledge, cut at three points
+      for (int attempt = 0; attempt < reset_attempts; attempt++) begin
+        delay = attempt == 0 ? 1.0 : attempt == 1 ? 13.0 : 29.0;
+        set_table_address(3, 9 + attempt);
+        fork
+          apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h2, data, error, waits, aborted);
+          begin
+            wait (psel === 1'b1 && penable === 1'b1 && paddr == 16'(ADDR_TABLE_CMD));
+            #(delay);
+            apb_reset_level = 1'b0;
+            apb_side_reset();
+          end
+        join
+        release_apb_reset(3);
+
+        // TABLE_ADDR is back at bank 0 word 0
+        apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h2, data, error, waits, aborted);
+        if (aborted || error)
+          fail($sformatf("first table read after presetn: aborted %0b, pslverr %0b", aborted, error));
+        reg_read(ADDR_TABLE_RDATA0, data);
+        word[31:0] = data;
+        reg_read(ADDR_TABLE_RDATA1, data);
+        word[63:32] = data;
+        if (word != table_mirror[0][0])
+          fail($sformatf("first table read after presetn gave 0x%016h, expected 0x%016h", word, table_mirror[0][0]));
+        table_rdata_register = word;
+        table_check(3, 4 + attempt);
+        table_write_ok(3, 40 + attempt, {random32(), random32()});
+        table_check(3, 40 + attempt);
+      end
+      run_frame(new_frame(32, 6, PIXELS_EXTREME, 4094), 1'b1);
+      wait_drained();
+    endtask
+
+    // register map, table load and read-back, and every refusal of a table access
+    task automatic test_tables();
+      frame_record frame;
+      settings_t   settings;
+      settings_t   other;
+      bit [31:0]   data;
+      bit [63:0]   word;
+      bit          error;
+      int          waits;
+      bit          aborted;
+      bit          performed;
+      int          unmapped[$] = '{'h01C, 'h03C, 'h05C, 'h060, 'h0FC, 'h100, 'h8008};
+      bit [31:0]   bad_command[$] = '{32'h0, 32'h3, 32'h101};
+      int          walk[$] = '{0, 1, 2, 4, 8, 16, 32, 64, 128, 256, 511, 341};
+
+      // reset values and field widths
+      check_registers(reset_settings());
+      reg_check(ADDR_CTRL, 32'h0);
+      reg_check(ADDR_STATUS, 32'h1);
+      reg_check(ADDR_TABLE_ADDR, 32'h0);
+      reg_check(ADDR_TABLE_WDATA0, 32'h0);
+      reg_check(ADDR_TABLE_WDATA1, 32'h0);
+      reg_check(ADDR_TABLE_RDATA0, 32'h0);
+      reg_check(ADDR_TABLE_RDATA1, 32'h0);
+      reg_check(ADDR_TABLE_CMD, 32'h0);
+      reg_check(ADDR_ID, {16'h4E42, 8'(lanes), 8'h01});
+      reg_write(ADDR_WIDTH, 32'hFFFF_FFFF);
+      reg_check(ADDR_WIDTH, 32'h0000_0FFF);
+      reg_write(ADDR_HEIGHT, 32'hA5A5_A5A5);
+      reg_check(ADDR_HEIGHT, 32'h0000_05A5);
+      reg_write(ADDR_BAYER, 32'hFFFF_FFFE);
+      reg_check(ADDR_BAYER, 32'h0000_0002);
+      reg_write(ADDR_CENTER_WEIGHT, 32'h1234_ABCD);
+      reg_check(ADDR_CENTER_WEIGHT, 32'h0000_ABCD);
+      reg_write(ADDR_STRENGTH, 32'hFFFF_FFFF);
+      reg_check(ADDR_STRENGTH, 32'h0000_01FF);
+      for (int i = 0; i < threshold_count; i++) begin
+        reg_write(ADDR_THRESHOLD1 + 4 * i, 32'h5A5A_5000 | 32'(i * 'h111 + 'h0A5));
+        reg_check(ADDR_THRESHOLD1 + 4 * i, 32'(i * 'h111 + 'h0A5));
+      end
+      reg_write(ADDR_TABLE_ADDR, 32'hFFFF_FFFF);
+      reg_check(ADDR_TABLE_ADDR, 32'h000F_01FF);
+      table_address_register = 32'h000F_01FF;
+      reg_write(ADDR_TABLE_WDATA0, 32'hDEAD_BEEF);
+      reg_check(ADDR_TABLE_WDATA0, 32'hDEAD_BEEF);
+      table_wdata0_register = 32'hDEAD_BEEF;
+      reg_write(ADDR_TABLE_WDATA1, 32'h0123_4567);
+      reg_check(ADDR_TABLE_WDATA1, 32'h0123_4567);
+      table_wdata1_register = 32'h0123_4567;
+
+      // paddr[1:0] are ignored
+      reg_write(ADDR_WIDTH | 3, 32'h0000_0123);
+      reg_check(ADDR_WIDTH | 1, 32'h0000_0123);
+      reg_check(ADDR_WIDTH | 2, 32'h0000_0123);
+
+      // unmapped addresses and read-only registers
+      foreach (unmapped[i]) begin
+        reg_check(unmapped[i], 32'h0, '1, 1'b1);
+        reg_write(unmapped[i], 32'hFFFF_FFFF, 1'b1);
+      end
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF, 1'b1);
+      reg_write(ADDR_TABLE_RDATA0, 32'hFFFF_FFFF, 1'b1);
+      reg_write(ADDR_TABLE_RDATA1, 32'hFFFF_FFFF, 1'b1);
+      reg_write(ADDR_ID, 32'h0, 1'b1);
+      reg_check(ADDR_STATUS, 32'h1);
+      reg_check(ADDR_TABLE_RDATA0, 32'h0);
+      reg_check(ADDR_TABLE_RDATA1, 32'h0);
+      reg_check(ADDR_ID, {16'h4E42, 8'(lanes), 8'h01});
+      reg_check(ADDR_WIDTH, 32'h0000_0123);
+      reg_check(ADDR_TABLE_ADDR, 32'h000F_01FF);
+
+      // commands other than 1 and 2, and banks from LANES up, end at once
+      set_table_address(0, 0);
+      foreach (bad_command[i]) begin
+        apb_transfer(1'b1, ADDR_TABLE_CMD, bad_command[i], data, error, waits, aborted);
+        if (!error || waits != 0)
+          fail($sformatf("TABLE_CMD 0x%0h: pslverr %0b after %0d wait states", bad_command[i], error, waits));
+      end
+      for (int bank = lanes; bank < 16; bank++) begin
+        word = {random32(), random32()};
+        table_write_ok(bank % 8, 77, word);
+        table_write_ok(bank % lanes, 78, word);
+        prepare_table_write(bank, 77, ~word);
+        for (int command = 1; command < 3; command++) begin
+          apb_transfer(1'b1, ADDR_TABLE_CMD, 32'(command), data, error, waits, aborted);
+          if (!error || waits != 0)
+            fail($sformatf("TABLE_CMD %0d to bank %0d: pslverr %0b after %0d wait states", command, bank, error,
+                           waits));
+        end
+        prepare_table_write(bank, 78, ~word);
+        apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h1, data, error, waits, aborted);
+        if (!error)
+          fail($sformatf("table write to bank %0d performed", bank));
+        table_check(bank % 8, 77);
+        table_check(bank % lanes, 78);
+      end
+
+      // load and read back, every address bit of every bank
+      load_tables(8'h01, WORDS_RANDOM);
+      for (int k = 0; k < lanes; k++)
+        foreach (walk[i])
+          if (walk[i] >= 16)
+            table_write_ok(k, walk[i], i == 10 ? '1 : 64'h1 << ((k * 7 + i * 5) % 64) | 64'(walk[i]) << 40);
+      for (int k = 0; k < lanes; k++) begin
+        foreach (walk[i])
+          table_check(k, walk[i]);
+        table_check(k, 128 + k);
+        table_check(k, 384 + 15 - k);
+      end
+
+      // shadowed writes are refused while an update is pending, table writes are not
+      settings = make_settings(40, 6, 2, 'h0220, 256, 1'b1);
+      write_settings(settings);
+      request_update();
+      reg_check(ADDR_CTRL, 32'h1);
+      other = make_settings(64, 8, 1, 'h0500, 128, 1'b1);
+      other.threshold[3] = 12'd4000;
+      write_settings(other);
+      check_registers(settings);
+      table_write_ok(0, 3, {random32(), random32()});
+      table_check(0, 3);
+      run_frame(new_frame(40, 6, PIXELS_RANDOM, 4094), 1'b1);
+      wait_update_cleared();
+      other.threshold[3] = 12'd4095;
+      configure(other);
+      run_frame(new_frame(64, 8, PIXELS_SCENE, 4094), 1'b1);
+
+      // refused during a frame and during its flush
+      frame = new_frame(64, 8, PIXELS_RANDOM, 4094);
+      drive_row = -1;
+      drive_done = 1'b0;
+      fork
+        run_frame(frame, 1'b1);
+        begin
+          wait (drive_row >= 1);
+          check_status_bit(STATUS_IDLE, 1'b0, "IDLE");
+          table_write(0, 4, {random32(), random32()}, EXPECT_REFUSED, performed);
+          table_read(0, 4, EXPECT_REFUSED, word, performed);
+          prepare_table_write(0, 5, {random32(), random32()});
+          wait (drive_done);
+          while (pix_edge < drive_last_edge + 12)
+            @(posedge clk_pix);
+          apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h1, data, error, waits, aborted);
+          if (!error)
+            fail("table write during the flush was performed");
+          if (pix_edge > drive_last_edge + 2 * 64 + 6)
+            fail("bench: the table write came after the flush");
+        end
+      join
+      wait_drained();
+      table_check(0, 4);
+      table_check(0, 5);
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+
+      // a table write meeting a frame start: performed before it, or refused after it
+      for (int attempt = 0; attempt < race_attempts; attempt++) begin
+        word = {random32(), random32()};
+        prepare_table_write(2, 2 + attempt, word);
+        frame = new_frame(64, 8, PIXELS_RANDOM, 4094);
+        wait_cycles_from_end(2 * 64 + 40);
+        fork
+          begin
+            pix_idle(attempt * 3);
+            send_frame(frame, 1'b1, RATE_FULL);
+          end
+          begin
+            apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h1, data, error, waits, aborted);
+            if (!error && !aborted) begin
+              table_mirror[2][2 + attempt] = word;
+              table_known[2][2 + attempt] = 1'b1;
+            end
+            $display("%s: table write %0d cycles before a frame start: %s", test_name, attempt * 3,
+                     error ? "refused" : "performed");
+          end
+        join
+      end
+      wait_drained();
+      for (int attempt = 0; attempt < race_attempts; attempt++)
+        table_check(2, 2 + attempt);
+    endtask
+
+    // tap instructions and MBIST
+    task automatic test_mbist();
+      settings_t settings;
+      bit [63:0] captured;
+      bit [3:0]  instruction;
+      bit        previous;
+      bit        busy;
+      bit        done;
+      bit [15:0] fails;
+      bit        performed;
+      frame_record frame;
+
+      tap_shift_dr(32, 64'h0, captured);
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE after trst_n reads 0x%08h", captured[31:0]));
+      tap_shift_ir(IR_BYPASS, instruction);
+      if (instruction != 4'b0001)
+        fail($sformatf("Capture-IR gave %04b", instruction));
+      tap_shift_dr(9, 64'h0B3, captured);
+      if (captured[8:0] != {8'hB3, 1'b0})
+        fail($sformatf("BYPASS shifted %09b out of %08b", captured[8:0], 8'hB3));
+      tap_load_ir(4'b0110);
+      tap_shift_dr(9, 64'h14C, captured);
+      if (captured[8:0] != {8'h4C, 1'b0})
+        fail($sformatf("unused instruction shifted %09b, expected bypass", captured[8:0]));
+      tap_load_ir(IR_IDCODE);
+      tap_shift_dr(40, 64'hA5_0000_0000, captured);
+      if (captured[39:0] != {8'h00, IDCODE_VALUE})
+        fail($sformatf("IDCODE shift gave 0x%010h", captured[39:0]));
+      tap_load_ir(IR_BYPASS);
+      tap_reset_by_tms();
+      tap_shift_dr(32, 64'h0, captured);
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE after Test-Logic-Reset reads 0x%08h", captured[31:0]));
+      mbist_write_run(1'b0, previous);
+      if (previous)
+        fail("MBIST_CTRL.RUN captured 1 after reset");
+      mbist_wait(1'b0, 1'b0, 0, "MBIST after reset");
+
+      settings = make_settings(64, 8, 0, 'h0400, 256, 1'b1);
+      write_settings(settings);
+      load_tables(8'h01, WORDS_CURVE);
+      request_update();
+      run_frame(new_frame(64, 8, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+
+      // requested while a frame runs: the frame finishes first
+      frame = new_frame(64, 8, PIXELS_RANDOM, 4094);
+      tap_load_ir(IR_MBIST_CTRL);
+      drive_row = -1;
+      drive_done = 1'b0;
+      fork
+        run_frame(frame, 1'b1);
+        begin
+          wait (drive_row >= 2);
+          tap_shift_dr(1, 64'h1, captured);
+          mbist_active = 1'b1;
+          poll_status_bit(STATUS_MBIST_BUSY, 1'b1, "MBIST_BUSY", 10);
+          if (!drive_done)
+            check_status_bit(STATUS_IDLE, 1'b0, "IDLE");
+        end
+      join
+      wait_drained();
+      invalidate_tables();
+
+      // while it runs: tables and frames are refused
+      mbist_read_status(busy, done, fails);
+      if (!busy || done)
+        fail($sformatf("MBIST_STATUS BUSY %0b DONE %0b just after the frame", busy, done));
+      check_status_bit(STATUS_MBIST_BUSY, 1'b1, "MBIST_BUSY");
+      check_status_bit(STATUS_IDLE, 1'b0, "IDLE");
+      table_write(0, 0, {random32(), random32()}, EXPECT_REFUSED, performed);
+      table_read(0, 1, EXPECT_REFUSED, captured, performed);
+      run_frame(new_frame(16, 4, PIXELS_RANDOM, 4094), 1'b0);
+      mbist_wait(1'b0, 1'b1, 200, "MBIST run");
+      mbist_active = 1'b0;
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      mbist_write_run(1'b0, previous);
+      mbist_wait(1'b0, 1'b0, 4, "MBIST after RUN cleared");
+      check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
+      load_tables(8'h01, WORDS_RANDOM);
+      run_frame(new_frame(64, 8, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+
+      // abort by clearing RUN
+      mbist_write_run(1'b1, previous);
+      mbist_active = 1'b1;
+      invalidate_tables();
+      mbist_wait(1'b1, 1'b0, 20, "MBIST start");
+      tap_idle(40);
+      mbist_write_run(1'b0, previous);
+      if (!previous)
+        fail("MBIST_CTRL.RUN captured 0 during a test");
+      mbist_wait(1'b0, 1'b0, 10, "MBIST abort by RUN");
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      mbist_active = 1'b0;
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      load_tables(8'h01, WORDS_CURVE);
+      run_frame(new_frame(64, 8, PIXELS_RANDOM, 4094), 1'b1);
+      wait_drained();
+
+      // abort by trst_n
+      mbist_write_run(1'b1, previous);
+      mbist_active = 1'b1;
+      invalidate_tables();
+      mbist_wait(1'b1, 1'b0, 20, "MBIST start");
+      tap_idle(40);
+      @(posedge tck);
+      #17.0;
+      tap_reset_level = 1'b0;
+      tap_step(1'b1, 1'b0, previous);
+      tap_step(1'b1, 1'b0, previous);
+      #3.0;
+      tap_reset_level = 1'b1;
+      repeat (4)
+        tap_step(1'b1, 1'b0, previous);
+      tap_step(1'b0, 1'b0, previous);
+      tap_instruction = IR_IDCODE;
+      tap_shift_dr(32, 64'h0, captured);
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE after trst_n reads 0x%08h", captured[31:0]));
+      mbist_write_run(1'b0, previous);
+      if (previous)
+        fail("MBIST_CTRL.RUN captured 1 after trst_n");
+      mbist_wait(1'b0, 1'b0, 10, "MBIST abort by trst_n");
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      mbist_active = 1'b0;
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      load_tables(8'h01, WORDS_RANDOM);
+      run_frame(new_frame(64, 8, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+    endtask
+  endclass
+
+  bench b = new;
+
+  initial begin : pixel_clock
+    longint period_ps;
+
+    if (!$value$plusargs("period_ns=%f", pix_period_ns))
+      pix_period_ns = 8.417;
+    period_ps = longint'(pix_period_ns * 1000.0);
+    pix_high_ns = real'(period_ps / 2) / 1000.0;
+    pix_low_ns = real'(period_ps - period_ps / 2) / 1000.0;
+    pix_sample_ns = real'(period_ps) / 1000.0 - 0.4;
+    #1.3;
+    forever begin
+      pix_edge = pix_edge + 1;
+      clk_pix = 1'b1;
+      #(pix_high_ns);
+      clk_pix = 1'b0;
+      #(pix_low_ns);
+    end
+  end
+
+  initial begin : apb_clock
+    #3.7;
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin : tap_clock
+    #11.9;
+    forever begin
+      tck = 1'b1;
+      #(TCK_PERIOD_NS / 2.0);
+      tck = 1'b0;
+      #(TCK_PERIOD_NS / 2.0);
+    end
+  end
+
+  initial begin : watchdog
+    #20ms;
+    b.fail("watchdog expired");
+    $display("BENCH FAIL: %s watchdog", test_name);
+    $finish;
+  end
+
+  initial begin : apb_monitor
+    forever begin
+      @(posedge pclk);
+      #(PCLK_PERIOD_NS - 0.5);
+      if (apb_checks_on && presetn === 1'b0 && (pready !== 1'b0 || pslverr !== 1'b0))
+        b.fail($sformatf("pready %0b, pslverr %0b while presetn is low", pready, pslverr));
+    end
+  end
+
+  // trst_n is released through a two-stage synchronizer, so two more edges stay in reset
+  initial begin : tap_monitor
+    forever begin
+      @(posedge tck);
+      if (!trst_n) begin
+        tap_state = TAP_RESET;
+        tap_reset_hold = 2;
+      end else if (tap_reset_hold > 0) begin
+        tap_state = TAP_RESET;
+        tap_reset_hold--;
+      end else begin
+        tap_state = b.tap_next(tap_state, tms);
+      end
+      if (tap_state == TAP_RESET)
+        tap_instruction = IR_IDCODE;
+      #(TCK_PERIOD_NS - 1.0);
+      if (tap_checks_on && tap_state != TAP_SHIFT_DR && tap_state != TAP_SHIFT_IR && tdo !== 1'b0)
+        b.fail($sformatf("tdo %0b outside the shift states", tdo));
+    end
+  end
+
+  initial begin : reset_driver
+    forever begin
+      wait (rst_pix_n !== pix_reset_level || presetn !== apb_reset_level || trst_n !== tap_reset_level);
+      rst_pix_n = pix_reset_level;
+      presetn = apb_reset_level;
+      trst_n = tap_reset_level;
+    end
+  end
+
+  // pixel pins, idle unless the bench posted a pixel for this cycle, and the outputs checked
+  // just before the next edge
+  initial begin : pixel_port
+    bit [31:0] noise;
+
+    forever begin
+      @(posedge clk_pix);
+      if (pix_release_countdown == 1) begin
+        #(PIX_RELEASE_NS);
+        pix_reset_level = 1'b1;
+        rst_pix_n = 1'b1;
+        #(PIX_DRIVE_NS - PIX_RELEASE_NS);
+      end else begin
+        #(PIX_DRIVE_NS);
+      end
+      if (pix_release_countdown > 0)
+        pix_release_countdown--;
+      if (pix_next_set) begin
+        in_valid = pix_next_valid;
+        in_sof = pix_next_sof;
+        in_eol = pix_next_eol;
+        in_pixel = pix_next_pixel;
+        pix_next_set = 1'b0;
+      end else begin
+        noise = idle_noise ? b.random32() : 32'h0;
+        in_valid = 1'b0;
+        in_sof = noise[0];
+        in_eol = noise[1];
+        in_pixel = noise[15:4];
+      end
+      #(pix_sample_ns - PIX_DRIVE_NS);
+      if (pixel_checks_on)
+        b.check_pixel_outputs(pix_edge);
+    end
+  end
+
+  initial begin : tap_driver
+    forever begin
+      wait (tap_requested);
+      @(posedge tck);
+      #(TAP_DRIVE_NS);
+      tms = tap_next_tms;
+      tdi = tap_next_tdi;
+      #(TCK_PERIOD_NS - TAP_DRIVE_NS - 1.0);
+      tap_sampled = tdo;
+      tap_requested = 1'b0;
+    end
+  end
+
+  initial begin : frame_driver
+    forever begin
+      wait (frame_requested);
+      b.drive_frame(frame_request, frame_request_accepted, frame_request_rate, frame_request_hblank,
+                  frame_request_lead);
+      frame_requested = 1'b0;
+    end
+  end
+
+  initial begin : apb_master
+    forever begin
+      wait (apb_requested);
+      if ($realtime != apb_ready_at) begin
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+      end
+      psel = 1'b1;
+      penable = 1'b0;
+      pwrite = apb_request_write;
+      paddr = 16'(apb_request_address);
+      pwdata = apb_request_write ? apb_request_data : b.random32();
+      @(posedge pclk);
+      #(APB_DRIVE_NS);
+      penable = 1'b1;
+      apb_result_waits = 0;
+      apb_result_aborted = 1'b0;
+      apb_result_error = 1'b0;
+      apb_result_data = '0;
+      forever begin
+        #(PCLK_PERIOD_NS - APB_DRIVE_NS - 0.5);
+        if (!presetn) begin
+          apb_result_aborted = 1'b1;
+          break;
+        end
+        if (pready) begin
+          apb_result_data = prdata;
+          apb_result_error = pslverr;
+          break;
+        end
+        apb_result_waits++;
+        if (apb_result_waits > APB_TIMEOUT) begin
+          b.fail($sformatf("apb access to 0x%03h got no pready", apb_request_address));
+          apb_result_aborted = 1'b1;
+          break;
+        end
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+      end
+
+      // a transfer cut by presetn is abandoned at once
+      if (!(apb_result_aborted && !presetn)) begin
+        @(posedge pclk);
+        #(APB_DRIVE_NS);
+        apb_ready_at = $realtime;
+      end
+      psel = 1'b0;
+      penable = 1'b0;
+      pwrite = 1'b0;
+      apb_requested = 1'b0;
+    end
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
+    if (random_state == 0)
+      random_state = 32'h1;
+    b.bring_up();
+    case (test_name)
+      "workload":  b.test_workload();
+      "quarter":   b.test_quarter();
+      "idle":      b.test_idle();
+      "random":    b.test_random();
+      "border":    b.test_border();
+      "blanking":  b.test_blanking();
+      "pix_reset": b.test_pixel_reset();
+      "apb_reset": b.test_apb_reset();
+      "tables":    b.test_tables();
+      "mbist":     b.test_mbist();
+      default:     b.fail($sformatf("unknown test %s", test_name));
+    endcase
+    b.finish_run();
+  end
+
+endmodule

@@ -1,0 +1,34 @@
+# Writes a copy of a placed database with one fault that the floorplan or flow check must catch:
+# openroad -exit tests/cases/spoil.tcl with FAULT and SOURCE_DB set. The copy goes to build/flow/bad/FAULT.odb.
+source flow/load.tcl
+read_kit
+read_db $::env(SOURCE_DB)
+
+set names [lsort -dictionary [lmap inst [macro_insts] { $inst getName }]]
+set first [[block] findInst [lindex $names 0]]
+set second [[block] findInst [lindex $names 1]]
+
+switch $::env(FAULT) {
+  macro_r180 {
+    # pins turned away from the band
+    $first setPlacementStatus PLACED
+    $first setOrient R180
+    $first setPlacementStatus LOCKED
+  }
+  macro_overlap {
+    # two macros on one spot
+    $second setPlacementStatus PLACED
+    $second setLocation {*}[$first getLocation]
+    $second setPlacementStatus LOCKED
+  }
+  supply_open {
+    # the array supply of one macro left off the grid
+    [$first findITerm VDDARRAY!] disconnect
+  }
+  default {
+    error "unknown fault $::env(FAULT)"
+  }
+}
+
+file mkdir $build_dir/bad
+write_db $build_dir/bad/$::env(FAULT).odb
