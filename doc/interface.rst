@@ -58,6 +58,8 @@ In short, for the testbench:
 
 * a pixel sampled with ``in_valid`` and ``in_sof`` starts a frame if the block
   accepts it; later pixels of that frame follow in raster order;
+* the pixel domain leaves reset two ``clk_pix`` edges after ``rst_pix_n`` rises,
+  and a pixel sampled before then is discarded;
 * output pixel ``(r, c)`` leaves ``LANES + 15`` edges after stream position
   ``(r + 2, c + 2)`` was sampled;
 * ``out_sof``, ``out_eol`` and ``out_pixel`` are 0 whenever ``out_valid`` is 0.
@@ -74,6 +76,9 @@ An access to an unmapped address, a write to a read-only register, or a write to
 a shadowed register while CTRL.UPDATE is 1 ends with ``pslverr`` and changes
 nothing; such a read returns 0.
 While ``presetn`` is low, ``pready`` and ``pslverr`` are 0.
+The slave leaves reset two ``pclk`` edges after ``presetn`` rises, through its
+reset synchronizer; a transfer that starts earlier is held with ``pready`` low
+until then.
 
 ======= ================ ====== ========== ============ =================================================
 Offset  Name             Access Shadowed   Reset        Fields
@@ -169,7 +174,7 @@ The TAP follows the IEEE 1149.1 state machine, with a 4-bit instruction
 register.
 Capture-IR loads ``0001``.
 Test-Logic-Reset, entered by five TCK cycles with TMS high or by ``trst_n``,
-selects IDCODE.
+selects IDCODE and clears MBIST_CTRL.RUN.
 
 ============= ====== ================== ====================================================
 Instruction   Code   Data register      Function

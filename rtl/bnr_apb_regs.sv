@@ -254,8 +254,10 @@ module bnr_apb_regs #(
         CENTER_WEIGHT: center_weight <= pwdata[15:0];
         STRENGTH: strength <= pwdata[8:0];
         default: begin
-          if (is_threshold) begin
-            thresholds[12 * index[2:0] +: 12] <= pwdata[11:0];
+          for (int i = 0; i < 7; i++) begin
+            if (is_threshold && index[2:0] == 3'(i)) begin
+              thresholds[12*i +: 12] <= pwdata[11:0];
+            end
           end
         end
       endcase

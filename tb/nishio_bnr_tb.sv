@@ -56,6 +56,7 @@ module nishio_bnr_tb;
   localparam int WORDS_CURVE = 0;
   localparam int WORDS_RANDOM = 1;
   localparam int WORDS_SPARSE = 2;
+  localparam int WORDS_FLAT = 3;
 
   localparam int EXPECT_DONE = 0;
   localparam int EXPECT_REFUSED = 1;
@@ -205,7 +206,7 @@ module nishio_bnr_tb;
   bit [31:0]  table_wdata1_register = '0;
   bit [63:0]  table_rdata_register = '0;
 
-  // loop bounds in variables keep Verilator from unrolling these loops at every call
+  // loop bounds in variables keep Verilator from unrolling the loops around table accesses
   int threshold_count = 7;
   int plane_count = 4;
   int band_count = 8;
@@ -244,6 +245,7 @@ module nishio_bnr_tb;
 
   real       apb_ready_at = -1.0;
 
+  int table_loads = 0;
   int random_frames = 12;
   bit fixed_threshold[7];
   bit upper_bands = 1'b0;
@@ -940,6 +942,11 @@ module nishio_bnr_tb;
         return 64'h0;
       if (style == WORDS_SPARSE && band == clamp_band)
         return {16'hFFFF, 16'(random_range(0, 255)), 16'(random_range(1024, 65535)), 16'(random_range(0, 300))};
+      // one word for a whole bank and a new one at every load, for quick reloads
+      if (style == WORDS_FLAT) begin
+        base_even = 12000 + 2500 * bank + 1500 * (table_loads % 8);
+        return {16'(base_even / 3), 16'(base_even / 2), 16'(base_even / 4), 16'(base_even)};
+      end
       if (style == WORDS_CURVE || style == WORDS_SPARSE && band % 4 != 3) begin
         gain = bank == 1 || bank == 3 || bank == 4 || bank == 6 ? 52000.0 : bank < 8 ? 36000.0 : 44000.0;
         rate = 0.22 + 0.05 * real'(band) + 0.03 * real'(pl);
@@ -953,6 +960,7 @@ module nishio_bnr_tb;
 
     // loads every word that the given bands use; diagonal banks hold the green planes only
     task automatic load_tables(bit [7:0] bands, int style);
+      table_loads++;
       for (int k = 0; k < lanes; k++)
         for (int pl = 0; pl < plane_count; pl++)
           if (k < 8 || pl == 1 || pl == 2)
@@ -1431,7 +1439,7 @@ module nishio_bnr_tb;
     endtask
 
     task automatic reload_and_run(settings_t settings, bit [7:0] bands);
-      load_tables(bands, WORDS_CURVE);
+      load_tables(bands, WORDS_FLAT);
       request_update();
       run_frame(new_frame(settings.width, settings.height, PIXELS_SCENE, 4094), 1'b1);
       wait_drained();
@@ -1562,7 +1570,7 @@ module nishio_bnr_tb;
       poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
       check_status_bit(STATUS_SETTINGS_VALID, 1'b0, "SETTINGS_VALID");
       reg_check(ADDR_CTRL, 32'h1);
-      load_tables(8'h01, WORDS_CURVE);
+      load_tables(8'h01, WORDS_FLAT);
       run_frame(new_frame(16, 4, PIXELS_SCENE, 4094), 1'b1);
       wait_drained();
       wait_update_cleared();
@@ -1952,7 +1960,7 @@ module nishio_bnr_tb;
       poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
       mbist_active = 1'b0;
       poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
-      load_tables(8'h01, WORDS_CURVE);
+      load_tables(8'h01, WORDS_FLAT);
       run_frame(new_frame(64, 8, PIXELS_RANDOM, 4094), 1'b1);
       wait_drained();
 
@@ -1983,7 +1991,7 @@ module nishio_bnr_tb;
       poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
       mbist_active = 1'b0;
       poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
-      load_tables(8'h01, WORDS_RANDOM);
+      load_tables(8'h01, WORDS_FLAT);
       run_frame(new_frame(64, 8, PIXELS_SCENE, 4094), 1'b1);
       wait_drained();
     endtask
