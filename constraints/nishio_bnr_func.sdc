@@ -26,6 +26,10 @@ set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [get_ports out_*]
 set_load 0.040 [get_ports {prdata* pready pslverr tdo scan_out*}]
 
+# The kit's Liberty gives the macros' read data a limit of 6.4e-14 pF, 64 fF written in farads, which no load can
+# meet. The pins are held to 64 fF, where the pin's own delay tables end.
+set_max_capacitance 0.064 [get_pins */A_DOUT*]
+
 source /opt/signoff/sdc.tcl
 
 # pixel stream, west in and east out

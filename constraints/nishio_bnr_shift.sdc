@@ -18,9 +18,13 @@ set_timing_derate -late 1.05 -net_delay
 # shift mode: clock gates open and reset synchronizers bypassed, so scan reaches every flop; scan_en stays timed
 set_case_analysis 1 [get_ports test_mode]
 
-# drivers and loads
+# drivers and loads, the tester's 40 fF on every output in this mode
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.040 [all_outputs]
+
+# The kit's Liberty gives the macros' read data a limit of 6.4e-14 pF, 64 fF written in farads, which no load can
+# meet. The pins are held to 64 fF, where the pin's own delay tables end.
+set_max_capacitance 0.064 [get_pins */A_DOUT*]
 
 source /opt/signoff/sdc.tcl
 

@@ -88,6 +88,8 @@ check-bad: $(BUILD)/8_dpl.odb
 	@$(call expect_miss,unmatched,CHECK_SDC=$(BUILD)/bad/unmatched.sdc $(OPENROAD) flow/check_flow.tcl,not found)
 	sed '/set_output_delay .*pixel.* out_/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/unconstrained.sdc
 	@$(call expect_miss,unconstrained,CHECK_SDC=$(BUILD)/bad/unconstrained.sdc $(OPENROAD) flow/check_flow.tcl,unconstrained)
+	sed '/^set_max_delay .* -to $$held_into_pixel/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/unbounded.sdc
+	@$(call expect_miss,unbounded,CHECK_SDC=$(BUILD)/bad/unbounded.sdc $(OPENROAD) flow/check_flow.tcl,not bounded)
 	sed 's/clk_pix clk_pix pclk}/clk_pix clk_pix clk_pix}/' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/chain_clock.sdc
 	@$(call expect_miss,chain_clock,CHECK_SDC=$(BUILD)/bad/chain_clock.sdc $(OPENROAD) flow/check_flow.tcl,shifts on pclk)
 

@@ -27,6 +27,24 @@ foreach line [split $said "\n"] {
   if {[string match {Warning:*} $line]} { miss "$mode timing: [string range $line 9 end]" }
 }
 
+# every path from a register of one clock to another clock is bounded as a crossing, never timed as if the
+# clocks had a phase
+set clocks [lmap clock [all_clocks] { get_name $clock }]
+foreach from $clocks {
+  foreach to $clocks {
+    if {$from eq $to} continue
+    sta::redirect_string_begin
+    report_checks -from [all_registers -clock $from] -to [get_clocks $to] -path_delay max -format end \
+      -group_path_count 100000 -endpoint_path_count 1
+    set said [sta::redirect_string_end]
+    foreach line [split $said "\n"] {
+      if {[regexp {group (.+)$} $line -> group] && $group ne "path delay"} {
+        miss "$mode timing: paths from $from to $to are timed in group $group, not bounded as a crossing"
+      }
+    }
+  }
+}
+
 # each scan output is budgeted against the clock of the chain that drives it
 foreach port [get_ports scan_out*] {
   foreach path [find_timing_paths -to $port -path_delay max] {

@@ -32,6 +32,7 @@ set macro_channel 100.0
 set macro_halo 10.0
 set bank_pattern *.g_bank*
 set line_store_pattern *.u_store.*
+set read_register_pattern {\.word\\?\[([0-9]+)\\?\]_reg$}
 set macro_rows {
   N1 R0 {line_store 0} {line_store 1} {bank 6}
   N2 R0 {bank 0} {bank 1} {bank 2}

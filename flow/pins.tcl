@@ -2,7 +2,6 @@ source flow/load.tcl
 load_stage 3_macros
 
 set core [[block] getCoreArea]
-set die [[block] getDieArea]
 set middle [microns [expr {([$core yMin] + [$core yMax]) / 2}]]
 set band_low [expr {$middle - $pin_band_height / 2}]
 set band_high [expr {$middle + $pin_band_height / 2}]

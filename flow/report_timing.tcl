@@ -2,11 +2,12 @@
 proc report_groups {file_name} {
   global macro_master
   set macros [get_cells -filter "ref_name == $macro_master" *]
+  set lanes [get_cells *.g_lane*_reg]
   set groups [list \
     "macro read" [list -from $macros] \
-    "lane address into A_MEN and A_ADDR" [list -to [get_pins -of_objects $macros -filter "name =~ A_MEN || name =~ A_ADDR*"]] \
-    "read select" [list -from [get_cells *.u_bank.word*_reg]] \
-    "lane arithmetic" [list -from [get_cells *.g_lane*_reg] -to [get_cells *.g_lane*_reg]] \
+    "lane address into A_MEN and A_ADDR" [list -from $lanes -to [get_pins -of_objects $macros -filter "name =~ A_MEN || name =~ A_ADDR*"]] \
+    "read select" [list -from [get_cells *.u_bank.word*_reg] -to $lanes] \
+    "lane arithmetic" [list -from $lanes -to $lanes] \
     "normalizer" [list -from [get_cells *.u_normalizer.*_reg] -to [get_cells *.u_normalizer.*_reg]] \
   ]
 

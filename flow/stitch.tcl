@@ -1,5 +1,3 @@
-# Scan chains are stitched by placement, one clock domain to a chain, so that no lock-up latch is needed.
-
 proc clock_root {iterm} {
   while 1 {
     set net [$iterm getNet]
@@ -84,6 +82,7 @@ proc connect_output {name net} {
   }
 }
 
+# one clock to a chain, so that no lock-up latch is needed, and each chain in placement order
 proc stitch_chains {chain_clocks band report_file} {
   set domains [dict create]
   foreach inst [scan_flops] { dict lappend domains [clock_root [$inst findITerm CLK]] $inst }

@@ -1,5 +1,3 @@
-# Writes a copy of a placed database with one fault that the floorplan or flow check must catch:
-# openroad -exit tests/cases/spoil.tcl with FAULT and SOURCE_DB set. The copy goes to build/flow/bad/FAULT.odb.
 source flow/load.tcl
 read_kit
 read_db $::env(SOURCE_DB)
