@@ -18,6 +18,10 @@ sdc = ["constraints/nishio_bnr_func.sdc"]
 name = "shift"
 sdc = ["constraints/nishio_bnr_shift.sdc"]
 
+[[timing.macro_pin]]
+name = ["*u_macro/A_DOUT*"]
+reason = "the kit's Liberty writes the read data's 64 fF limit as 6.4e-14 pF; the SDC holds these pins to 64 fF"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -26,3 +30,42 @@ reason = "scan flops replace plain ones after synthesis and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "registers are word aligned and the interface ignores the byte offset"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_pix_n", "presetn", "trst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage reset synchronizer in every domain that uses it"
+
+# single-bit requests, acknowledges and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb_regs.update_request_reg", "u_control.u_shadow.update_ack_reg", "u_control.u_apb_regs.table_request_reg", "u_control.u_table_bridge.table_ack_reg", "u_control.u_tap.mbist_run_reg", "u_control.u_mbist.mbist_busy_reg", "u_control.u_mbist.mbist_done_reg", "u_control.u_table_bridge.pixel_idle_reg", "u_control.u_shadow.settings_valid_reg", "u_frontend.u_frame.line_error_reg"]
+reason = "level request and acknowledge of the update and table handshakes, the MBIST run level, and status bits read by software or the TAP"
+
+# words held stable while a synchronized flag qualifies them
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.width[*]_reg", "u_control.u_apb_regs.height[*]_reg", "u_control.u_apb_regs.bayer[*]_reg", "u_control.u_apb_regs.center_weight[*]_reg", "u_control.u_apb_regs.strength[*]_reg", "u_control.u_apb_regs.thresholds[*]_reg"]
+reason = "settings cannot be written while CTRL.UPDATE is set, and the pixel domain copies them only with the synchronized flag"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_apb_regs.table_write_reg", "u_control.u_apb_regs.table_bank[*]_reg", "u_control.u_apb_regs.table_word[*]_reg", "u_control.u_apb_regs.table_wdata[*]_reg"]
+reason = "the table command is held while its request is pending and taken in clk_pix only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_table_bridge.table_rdata[*]_reg", "u_control.u_table_bridge.table_refused_reg"]
+reason = "read data and the refusal are held from before the acknowledge until the next request, and taken in pclk only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_bank[*].u_bank.fail_reg", "u_frontend.u_store.g_buffer[*].u_buffer.fail_reg"]
+reason = "the fail flags hold still from the end of a test, and MBIST_STATUS is read after the synchronized DONE"
