@@ -81,7 +81,8 @@
       "+test=pix_reset",
       "+test=apb_reset",
       "+test=tables",
-      "+test=mbist"
+      "+test=mbist",
+      "+test=scan_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -43,6 +43,10 @@ Port           Dir   Width  Clock     Function
 ============== ===== ====== ========= ==========================================================
 
 Inputs are sampled and outputs launched on the rising edge of their clock.
+Everything below holds with ``test_mode`` at 0.
+With ``test_mode`` at 1 every clock gate is open and every reset acts straight from
+its pin, for scan; register and table access still work, but filtering and the
+reset rules are not defined.
 ``out_*`` come straight from registers at the east edge, and ``in_*`` go
 straight into registers at the west edge.
 ``tdo`` is launched by a register on the rising edge of ``tck``; IEEE 1149.1
@@ -175,6 +179,8 @@ register.
 Capture-IR loads ``0001``.
 Test-Logic-Reset, entered by five TCK cycles with TMS high or by ``trst_n``,
 selects IDCODE and clears MBIST_CTRL.RUN.
+After ``trst_n`` rises the TAP stays in Test-Logic-Reset for two more ``tck``
+edges, through its reset synchronizer.
 
 ============= ====== ================== ====================================================
 Instruction   Code   Data register      Function

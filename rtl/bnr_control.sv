@@ -92,7 +92,7 @@ module bnr_control #(
     .rst_sync_n (apb_rst_n)
   );
 
-  // pixel reset release: synchronizers into clk_pix hold their reset value for two more edges
+  // synchronizers into clk_pix hold their reset value for two edges after the pixel reset
   always_ff @(posedge clk_pix or negedge rst_n) begin
     if (!rst_n) begin
       release_delay <= 2'b00;
@@ -170,7 +170,6 @@ module bnr_control #(
     .rst_n         (rst_n),
     .test_mode     (test_mode),
     .presetn       (presetn),
-    .settled       (settled),
     .table_request (table_request),
     .table_write   (table_write),
     .table_bank    (table_bank),
@@ -231,7 +230,7 @@ module bnr_control #(
     .macro_fail (macro_fail)
   );
 
-  // root gate: reset and its release, table access, shadow copy, memory test
+  // root gate requests
   assign root_request = !settled || table_root || shadow_root || mbist_root;
 
 endmodule

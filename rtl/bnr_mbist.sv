@@ -21,19 +21,17 @@ module bnr_mbist (
   output logic       root_request
 );
 
-  typedef enum logic [3:0] {
-    HOLD,
-    IDLE,
-    WAIT,
-    ENTER,
-    GAP,
-    MARCH,
-    LEAVE1,
-    LEAVE2,
-    LEAVE3
-  } state_t;
+  localparam logic [3:0] HOLD = 4'd0;
+  localparam logic [3:0] IDLE = 4'd1;
+  localparam logic [3:0] WAIT = 4'd2;
+  localparam logic [3:0] ENTER = 4'd3;
+  localparam logic [3:0] GAP = 4'd4;
+  localparam logic [3:0] MARCH = 4'd5;
+  localparam logic [3:0] LEAVE1 = 4'd6;
+  localparam logic [3:0] LEAVE2 = 4'd7;
+  localparam logic [3:0] LEAVE3 = 4'd8;
 
-  state_t     state;
+  logic [3:0] state;
   logic       run_sync;
   logic       start;
   logic       issue;
@@ -60,8 +58,8 @@ module bnr_mbist (
   assign start = state == WAIT && run_sync && filter_idle && !table_active;
   assign issue = run_sync && (state == GAP || state == MARCH);
 
-  // a test runs once for each rise of RUN; after a pixel reset RUN must be seen low first, and settled keeps the
-  // cleared synchronizer from passing for a low RUN
+  // a test runs once for each rise of RUN, so RUN must be seen low again after a pixel reset. The settled term
+  // keeps the reset value of the synchronizer from passing for a low RUN.
   assign root_request = (state == IDLE && run_sync) || (state == HOLD && !run_sync && settled) ||
                         (state != IDLE && state != HOLD);
 

@@ -4,7 +4,6 @@ module bnr_table_bridge (
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        presetn,
-  input  logic        settled,
   input  logic        table_request,
   input  logic        table_write,
   input  logic [3:0]  table_bank,
@@ -27,26 +26,23 @@ module bnr_table_bridge (
   output logic        root_request
 );
 
-  typedef enum logic [2:0] {
-    IDLE,
-    CHECK1,
-    CHECK2,
-    CHECK3,
-    ACCESS,
-    ACKNOWLEDGE,
-    DRAIN
-  } state_t;
+  localparam logic [2:0] IDLE = 3'd0;
+  localparam logic [2:0] CHECK1 = 3'd1;
+  localparam logic [2:0] CHECK2 = 3'd2;
+  localparam logic [2:0] CHECK3 = 3'd3;
+  localparam logic [2:0] ACCESS = 3'd4;
+  localparam logic [2:0] ACKNOWLEDGE = 3'd5;
 
-  state_t state;
-  logic   request;
-  logic   apb_released;
-  logic   apb_reset;
-  logic   abandon;
-  logic   capture;
-  logic   allowed;
-  logic   grant;
-  logic   refuse;
-  logic   complete;
+  logic [2:0] state;
+  logic       request;
+  logic       apb_released;
+  logic       apb_reset;
+  logic       abandon;
+  logic       capture;
+  logic       allowed;
+  logic       grant;
+  logic       refuse;
+  logic       complete;
 
   bnr_sync u_request_sync (
     .clk   (clk_pix),
@@ -75,7 +71,7 @@ module bnr_table_bridge (
   assign capture = state == IDLE && request && !apb_reset;
   assign allowed = filter_idle && !mbist_busy;
   assign grant = state == CHECK3 && !abandon && allowed;
-  assign refuse = (state == CHECK3 && !abandon && !allowed) || (state == DRAIN && settled && !abandon);
+  assign refuse = state == CHECK3 && !abandon && !allowed;
   assign complete = state == ACCESS && tbl_done && !abandon;
   assign access_active = state == ACCESS;
   assign root_request = request || state != IDLE;
@@ -84,7 +80,7 @@ module bnr_table_bridge (
   // because an apb reset clears the pclk registers and the request together
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      state <= DRAIN;
+      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
@@ -113,13 +109,7 @@ module bnr_table_bridge (
             state <= IDLE;
           end
         end
-        // after a pixel reset a request may still stand from before it: it is refused, never performed
-        DRAIN: begin
-          if (settled && !apb_reset) begin
-            state <= request ? ACKNOWLEDGE : IDLE;
-          end
-        end
-        default: state <= DRAIN;
+        default: state <= IDLE;
       endcase
     end
   end

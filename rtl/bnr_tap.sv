@@ -19,27 +19,25 @@ module bnr_tap #(
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
 
-  typedef enum logic [3:0] {
-    EXIT2_DR = 4'h0,
-    EXIT1_DR = 4'h1,
-    SHIFT_DR = 4'h2,
-    PAUSE_DR = 4'h3,
-    SELECT_IR = 4'h4,
-    UPDATE_DR = 4'h5,
-    CAPTURE_DR = 4'h6,
-    SELECT_DR = 4'h7,
-    EXIT2_IR = 4'h8,
-    EXIT1_IR = 4'h9,
-    SHIFT_IR = 4'hA,
-    PAUSE_IR = 4'hB,
-    RUN_IDLE = 4'hC,
-    UPDATE_IR = 4'hD,
-    CAPTURE_IR = 4'hE,
-    RESET = 4'hF
-  } tap_state_t;
+  localparam logic [3:0] EXIT2_DR = 4'h0;
+  localparam logic [3:0] EXIT1_DR = 4'h1;
+  localparam logic [3:0] SHIFT_DR = 4'h2;
+  localparam logic [3:0] PAUSE_DR = 4'h3;
+  localparam logic [3:0] SELECT_IR = 4'h4;
+  localparam logic [3:0] UPDATE_DR = 4'h5;
+  localparam logic [3:0] CAPTURE_DR = 4'h6;
+  localparam logic [3:0] SELECT_DR = 4'h7;
+  localparam logic [3:0] EXIT2_IR = 4'h8;
+  localparam logic [3:0] EXIT1_IR = 4'h9;
+  localparam logic [3:0] SHIFT_IR = 4'hA;
+  localparam logic [3:0] PAUSE_IR = 4'hB;
+  localparam logic [3:0] RUN_IDLE = 4'hC;
+  localparam logic [3:0] UPDATE_IR = 4'hD;
+  localparam logic [3:0] CAPTURE_IR = 4'hE;
+  localparam logic [3:0] RESET = 4'hF;
 
-  tap_state_t             state;
-  tap_state_t             state_next;
+  logic [3:0]             state;
+  logic [3:0]             state_next;
   logic                   rst_sync_n;
   logic                   busy_seen;
   logic                   done_seen;
@@ -125,7 +123,7 @@ module bnr_tap #(
   end
 
   // data registers
-  // fail flags cross unsynchronized: they are stable whenever the synchronized DONE is 1
+  // fail flags cross without a synchronizer because they are stable whenever the synchronized DONE is 1
   assign done = done_seen && mbist_run;
   assign status = {macro_fail & {(LANES + 4){done}}, done, busy_seen};
 
@@ -138,7 +136,7 @@ module bnr_tap #(
     endcase
   end
 
-  // one shift register serves every data register; tdi enters at the selected register's top bit
+  // one shift register serves every data register, with tdi entering at the top bit of the selected one
   always_comb begin
     data_shifted = {tdi, data_shift[31:1]};
     if (instruction == MBIST_STATUS) begin

@@ -251,7 +251,6 @@ module nishio_bnr_tb;
   bit upper_bands = 1'b0;
   int zero_band = 5;
   int clamp_band = 6;
-  int reset_attempts = 3;
   int race_attempts = 5;
 
   // the bench class only posts pin values; module processes drive the pins, because Verilator
@@ -446,6 +445,13 @@ module nishio_bnr_tb;
       mbist_active = 1'b0;
       invalidate_tables();
     endfunction
+
+    // a pulse shorter than a clock cycle, released here rather than by the pixel driver
+    task automatic pulse_pixel_reset(real width_ns);
+      assert_pixel_reset(0);
+      #(width_ns);
+      pix_reset_level = 1'b1;
+    endtask
 
     task automatic pix_cycle(input bit valid, input bit sof, input bit eol, input int pixel,
                              output longint sample_edge);
@@ -1034,6 +1040,52 @@ module nishio_bnr_tb;
       tap_step(1'b0, 1'b0, sampled);
     endtask
 
+    // Exit1, two cycles in Pause, Exit2, then back to Shift or on to Update
+    task automatic tap_pause(input bit to_update);
+      bit sampled;
+
+      tap_step(1'b0, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(to_update, 1'b0, sampled);
+    endtask
+
+    // a shift that rests in Pause after bit pause_at and again before Update
+    task automatic tap_shift_paused(input bit instruction_register, input int length, input bit [63:0] data,
+                                    input int pause_at, output bit [63:0] captured);
+      bit sampled;
+
+      captured = '0;
+      tap_step(1'b1, 1'b0, sampled);
+      if (instruction_register)
+        tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      for (int i = 0; i < length; i++) begin
+        tap_step(i == length - 1 || i == pause_at, data[i], sampled);
+        captured[i] = sampled;
+        if (i == pause_at && i < length - 1)
+          tap_pause(1'b0);
+      end
+      tap_pause(1'b1);
+      tap_step(1'b0, 1'b0, sampled);
+    endtask
+
+    // Capture straight to Exit1 and Update, with nothing shifted
+    task automatic tap_capture_update(input bit instruction_register);
+      bit sampled;
+
+      tap_step(1'b1, 1'b0, sampled);
+      if (instruction_register)
+        tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b1, 1'b0, sampled);
+      tap_step(1'b0, 1'b0, sampled);
+      if (instruction_register)
+        tap_instruction = IR_IDCODE;
+    endtask
+
     task automatic mbist_write_run(input bit run, output bit previous);
       bit [63:0] captured;
 
@@ -1070,6 +1122,20 @@ module nishio_bnr_tb;
         fail($sformatf("%s: MBIST_STATUS BUSY %0b DONE %0b, expected %0b %0b", what, busy, done, want_busy, want_done));
       if (done && fails != 0)
         fail($sformatf("%s: MBIST fail flags 0x%04h on good memories", what, fails));
+    endtask
+
+    // the last write element of March C- is w0, so a finished test leaves every table word at 0
+    task automatic check_march_background();
+      int words[$] = '{0, 1, 170, 341, 510, 511};
+
+      for (int k = 0; k < table_banks; k++)
+        for (int a = 0; a < table_words; a++) begin
+          table_mirror[k][a] = '0;
+          table_known[k][a] = 1'b1;
+        end
+      for (int k = 0; k < lanes; k++)
+        foreach (words[i])
+          table_check(k, words[i]);
     endtask
 
     // resets and the first look at the block
@@ -1596,6 +1662,7 @@ module nishio_bnr_tb;
       int          waits;
       bit          aborted;
       real         delay;
+      real         cut_delays[$] = '{1.0, 13.0, 29.0, 35.0, 41.0, 47.0, 53.0, 61.0};
 
       defaults = reset_settings();
       settings = make_settings(32, 6, 1, 'h0300, 200, 1'b1);
@@ -1647,9 +1714,10 @@ module nishio_bnr_tb;
       run_frame(new_frame(32, 6, PIXELS_RANDOM, 4094), 1'b1);
       wait_drained();
 
-      // a table read waiting for its acknowledge, cut at three points
-      for (int attempt = 0; attempt < reset_attempts; attempt++) begin
-        delay = attempt == 0 ? 1.0 : attempt == 1 ? 13.0 : 29.0;
+      // a table read waiting for its acknowledge, cut before it reaches the pixel domain, in each of the three
+      // checks there, and during the macro access
+      for (int attempt = 0; attempt < cut_delays.size(); attempt++) begin
+        delay = cut_delays[attempt];
         set_table_address(3, 9 + attempt);
         fork
           apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h2, data, error, waits, aborted);
@@ -1862,6 +1930,19 @@ module nishio_bnr_tb;
         table_check(2, 2 + attempt);
     endtask
 
+    // test_mode held high from power-up: every clock gate is open and every reset bypasses its synchronizer.
+    // only register and table access are defined in this mode, since the gates double as load enables
+    task automatic test_scan_mode();
+      for (int k = 0; k < lanes; k++) begin
+        table_write_ok(k, 3 * k, {random32(), random32()});
+        table_write_ok(k, 511 - k, {random32(), random32()});
+      end
+      for (int k = 0; k < lanes; k++) begin
+        table_check(k, 3 * k);
+        table_check(k, 511 - k);
+      end
+    endtask
+
     // tap instructions and MBIST
     task automatic test_mbist();
       settings_t settings;
@@ -1891,6 +1972,21 @@ module nishio_bnr_tb;
       tap_shift_dr(40, 64'hA5_0000_0000, captured);
       if (captured[39:0] != {8'h00, IDCODE_VALUE})
         fail($sformatf("IDCODE shift gave 0x%010h", captured[39:0]));
+
+      // Pause-IR and Pause-DR hold the shift registers
+      tap_shift_paused(1'b1, 4, 64'(IR_BYPASS), 1, captured);
+      tap_instruction = IR_BYPASS;
+      if (captured[3:0] != 4'b0001)
+        fail($sformatf("Capture-IR with a pause gave %04b", captured[3:0]));
+      tap_shift_paused(1'b0, 9, 64'h0C5, 4, captured);
+      if (captured[8:0] != {8'hC5, 1'b0})
+        fail($sformatf("BYPASS with a pause shifted %09b out of %08b", captured[8:0], 8'hC5));
+
+      // Capture-IR straight to Update-IR selects the captured 0001, IDCODE
+      tap_capture_update(1'b1);
+      tap_shift_paused(1'b0, 32, 64'h0, 13, captured);
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE with a pause reads 0x%08h", captured[31:0]));
       tap_load_ir(IR_BYPASS);
       tap_reset_by_tms();
       tap_shift_dr(32, 64'h0, captured);
@@ -1940,8 +2036,26 @@ module nishio_bnr_tb;
       mbist_active = 1'b0;
       poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
       poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      check_march_background();
       mbist_write_run(1'b0, previous);
       mbist_wait(1'b0, 1'b0, 4, "MBIST after RUN cleared");
+
+      // RUN low, a gap without any other traffic, then RUN high again starts a second test
+      tap_idle(30);
+      mbist_write_run(1'b1, previous);
+      mbist_active = 1'b1;
+      mbist_wait(1'b1, 1'b0, 20, "second MBIST start");
+
+      // Capture-DR straight to Update-DR writes back the captured RUN, so the test goes on
+      tap_load_ir(IR_MBIST_CTRL);
+      tap_capture_update(1'b0);
+      mbist_wait(1'b0, 1'b1, 200, "second MBIST run");
+      mbist_active = 1'b0;
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      mbist_write_run(1'b0, previous);
+      if (!previous)
+        fail("MBIST_CTRL.RUN captured 0 after Capture-DR and Update-DR without a shift");
+      mbist_wait(1'b0, 1'b0, 4, "second MBIST after RUN cleared");
       check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
       load_tables(8'h01, WORDS_RANDOM);
       run_frame(new_frame(64, 8, PIXELS_SCENE, 4094), 1'b1);
@@ -1993,6 +2107,50 @@ module nishio_bnr_tb;
       poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
       load_tables(8'h01, WORDS_FLAT);
       run_frame(new_frame(64, 8, PIXELS_SCENE, 4094), 1'b1);
+      wait_drained();
+
+      // abort by Test-Logic-Reset from five tck cycles with tms high; BUSY must fall long before the
+      // test could have finished, so that a RUN left set would show
+      mbist_write_run(1'b1, previous);
+      mbist_active = 1'b1;
+      invalidate_tables();
+      mbist_wait(1'b1, 1'b0, 20, "MBIST start");
+      tap_idle(40);
+      tap_reset_by_tms();
+      tap_shift_dr(32, 64'h0, captured);
+      if (captured[31:0] != IDCODE_VALUE)
+        fail($sformatf("IDCODE after Test-Logic-Reset during MBIST reads 0x%08h", captured[31:0]));
+      mbist_wait(1'b0, 1'b0, 10, "MBIST abort by Test-Logic-Reset");
+      mbist_write_run(1'b0, previous);
+      if (previous)
+        fail("MBIST_CTRL.RUN captured 1 after Test-Logic-Reset");
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      mbist_active = 1'b0;
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      load_tables(8'h01, WORDS_FLAT);
+      run_frame(new_frame(64, 8, PIXELS_RANDOM, 4094), 1'b1);
+      wait_drained();
+
+      // RUN withdrawn while the request waits for a frame: no test runs and the tables keep their words
+      frame = new_frame(64, 8, PIXELS_SCENE, 4094);
+      tap_load_ir(IR_MBIST_CTRL);
+      drive_row = -1;
+      drive_done = 1'b0;
+      fork
+        run_frame(frame, 1'b1);
+        begin
+          wait (drive_row >= 1);
+          tap_shift_dr(1, 64'h1, captured);
+          poll_status_bit(STATUS_MBIST_BUSY, 1'b1, "MBIST_BUSY", 10);
+          tap_shift_dr(1, 64'h0, captured);
+          if (drive_done)
+            fail("bench: the frame was driven to its end before RUN was withdrawn");
+        end
+      join
+      wait_drained();
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      mbist_wait(1'b0, 1'b0, 4, "MBIST request withdrawn");
+      run_frame(new_frame(64, 8, PIXELS_RANDOM, 4094), 1'b1);
       wait_drained();
     endtask
   endclass
@@ -2054,13 +2212,13 @@ module nishio_bnr_tb;
     end
   end
 
-  // trst_n is released through a two-stage synchronizer, so two more edges stay in reset
+  // trst_n is released through a two-stage synchronizer, so two more edges stay in reset, none in test mode
   initial begin : tap_monitor
     forever begin
       @(posedge tck);
       if (!trst_n) begin
         tap_state = TAP_RESET;
-        tap_reset_hold = 2;
+        tap_reset_hold = test_mode ? 0 : 2;
       end else if (tap_reset_hold > 0) begin
         tap_state = TAP_RESET;
         tap_reset_hold--;
@@ -2203,6 +2361,8 @@ module nishio_bnr_tb;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 32'h1;
+    if (test_name == "scan_mode")
+      test_mode = 1'b1;
     b.bring_up();
     case (test_name)
       "workload":  b.test_workload();
@@ -2215,6 +2375,7 @@ module nishio_bnr_tb;
       "apb_reset": b.test_apb_reset();
       "tables":    b.test_tables();
       "mbist":     b.test_mbist();
+      "scan_mode": b.test_scan_mode();
       default:     b.fail($sformatf("unknown test %s", test_name));
     endcase
     b.finish_run();
