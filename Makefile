@@ -4,12 +4,12 @@ SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 
 .PHONY: ci bench mutants place check early signoff clean
 
-# sources, bench and mutants on the RTL
+# sources, bench, coverage and mutants on the RTL
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/mutants
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/mutants
 
 # flow through detailed placement, with its own checks
 place:
