@@ -2,7 +2,7 @@ THREADS ?= 8
 CONFIG := signoff/nishio_bnr.toml
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 
-.PHONY: ci bench mutants place check early signoff clean
+.PHONY: ci bench mutants place check early verify verify-bad signoff clean
 
 # sources, bench, coverage and mutants on the RTL
 bench:
@@ -21,7 +21,19 @@ check:
 early: place
 	$(SIGNOFF) --early build/flow/8_dpl.odb --out build/signoff/early
 
+# the project's own checks, on the routed database once it exists, else the placed one
+verify:
+	$(MAKE) -C verify all
+
+verify-bad:
+	$(MAKE) -C verify bad
+
 ci: mutants check early
+
+# the whole flow from the RTL to the GDS and its hand-off views, then every sign-off check
+signoff:
+	$(MAKE) -C flow gds views picture
+	$(SIGNOFF)
 
 clean:
 	rm -rf build/flow build/signoff

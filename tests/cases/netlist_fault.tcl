@@ -1,0 +1,77 @@
+read_db $::env(DB)
+set block [ord::get_db_block]
+
+# loads of a net, looking through buffers
+proc loads_through_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet]]
+    } else {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+
+proc next_in_chain {net} {
+  foreach iterm [loads_through_buffers $net] {
+    if {[[$iterm getMTerm] getName] eq "SCD"} { return [$iterm getInst] }
+  }
+  error "no scan flop follows net [$net getName]"
+}
+
+switch $::env(FAULT) {
+  chain_swap {
+    # the scan inputs of the 101st and 103rd flops of chain 3 swapped, which cuts two flops out of the chain
+    set inst [next_in_chain [[$block findBTerm "scan_in\[3\]"] getNet]]
+    for {set i 1} {$i < 100} {incr i} { set inst [next_in_chain [[$inst findITerm Q] getNet]] }
+    set first [next_in_chain [[$inst findITerm Q] getNet]]
+    set middle [next_in_chain [[$first findITerm Q] getNet]]
+    set second [next_in_chain [[$middle findITerm Q] getNet]]
+    set first_net [[$first findITerm SCD] getNet]
+    set second_net [[$second findITerm SCD] getNet]
+    [$first findITerm SCD] disconnect
+    [$second findITerm SCD] disconnect
+    [$first findITerm SCD] connect $second_net
+    [$second findITerm SCD] connect $first_net
+    puts "swapped the scan inputs of [$first getName] and [$second getName]"
+  }
+  reset_cut {
+    # the reset of the flop behind out_valid tied inactive
+    set driver [[[$block findBTerm out_valid] getNet] getFirstOutput]
+    while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set flop [$driver getInst]
+    set high ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} { set high [[$inst findITerm L_HI] getNet]; break }
+    }
+    [$flop findITerm RESET_B] disconnect
+    [$flop findITerm RESET_B] connect $high
+    puts "tied the reset of [$flop getName] to [$high getName]"
+  }
+  gates_bypassed {
+    # every clock gate's loads moved onto its input clock
+    set count 0
+    foreach inst [$block getInsts] {
+      if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+      set clock [[$inst findITerm CLK] getNet]
+      foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $clock
+      }
+      incr count
+    }
+    puts "bypassed $count clock gates"
+  }
+  default {
+    error "unknown fault $::env(FAULT)"
+  }
+}
+
+write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8 sg13g2_decap_4 sg13g2_decap_8} $::env(NETLIST)
