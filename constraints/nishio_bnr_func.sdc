@@ -65,12 +65,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 
 # crossings
-set first_stages [get_pins *.stage1*_reg/D]
-# The first stage of every synchronizer takes a signal from another clock or a reset synchronizer. The path into it
-# is held to a bound with no clock latency, not timed against either clock.
-set_max_delay 8.4 -ignore_clock_latency -to $first_stages
-# no hold check into a synchronizer, whose input moves with no phase to its clock, a reset assertion included
-set_false_path -hold -to $first_stages
+# The first stage of every synchronizer takes a signal from another clock, which is held to a bound with no clock
+# latency and not timed against either clock. The exceptions name only the other clocks, because two first stages
+# take the release of a reset synchronizer of their own clock, and that path keeps its setup and hold checks.
+foreach clock {clk_pix pclk tck} {
+  set first_stages {}
+  foreach cell [all_registers -cells -clock $clock] {
+    if {[string match *.stage1*_reg [get_full_name $cell]]} {
+      lappend first_stages [get_pins -of_objects $cell -filter "name == D"]
+    }
+  }
+  set other_clocks [get_clocks [lsearch -all -inline -not -exact {clk_pix pclk tck} $clock]]
+  set_max_delay 8.4 -ignore_clock_latency -from $other_clocks -to $first_stages
+  # no hold check from another clock into a synchronizer, whose input moves with no phase to its clock
+  set_false_path -hold -from $other_clocks -to $first_stages
+}
 
 set held_into_pixel [get_cells {u_control.u_shadow.set_*_reg u_control.u_table_bridge.tbl_*_reg}]
 # Settings and table words cross into clk_pix as held data, stable from before the synchronized request that

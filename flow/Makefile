@@ -2,6 +2,7 @@ ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 BUILD := $(ROOT)/build/flow
 KIT := $(FLOW_HOME)/platforms/ihp-sg13g2
 MACRO := RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP := nishio_bnr
 
 OPENROAD := openroad -threads 8 -no_init -exit
 YOSYS := YOSYS_MAX_THREADS=4 yosys
@@ -23,7 +24,18 @@ PDN_IN := $(BUILD)/5_scan.odb $(call source,flow/pdn.tcl) $(SHARED)
 GPL_IN := $(BUILD)/6_pdn.odb $(call source,flow/global_place.tcl flow/stitch.tcl) $(SDC) $(SHARED)
 DPL_IN := $(BUILD)/7_gpl.odb $(call source,flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(SHARED)
 
-.PHONY: all synth floorplan macros pins scan pdn gpl dpl check check-floorplan check-flow check-bad ci congestion early clean FORCE
+# the routed database that the final stage takes, the last ECO when there is one
+FINAL_SOURCE := 11_drt
+REPORTS := $(call source,flow/report_timing.tcl flow/report_clocks.tcl)
+CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl) $(REPORTS) $(SDC) $(SHARED)
+GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl) $(REPORTS) $(SDC) $(SHARED)
+DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl) $(REPORTS) $(SDC) $(SHARED)
+FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
+GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
+VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC) $(SHARED)
+PICTURE_IN := $(BUILD)/final.odb $(call source,flow/picture.py)
+
+.PHONY: all synth floorplan macros pins scan pdn gpl dpl cts grt drt final gds views picture check check-floorplan check-flow check-bad ci congestion early clean FORCE
 all: dpl
 
 synth: $(BUILD)/1_synth.v
@@ -34,6 +46,13 @@ scan: $(BUILD)/5_scan.odb
 pdn: $(BUILD)/6_pdn.odb
 gpl: $(BUILD)/7_gpl.odb
 dpl: $(BUILD)/8_dpl.odb
+cts: $(BUILD)/9_cts.odb
+grt: $(BUILD)/10_grt.odb
+drt: $(BUILD)/11_drt.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/views/$(TOP).lef
+picture: $(BUILD)/layout.png
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when they change, so make reruns a
 # stage for new content and never for a new date alone.
@@ -48,6 +67,13 @@ $(BUILD)/5_scan.sum: $(SCAN_IN)
 $(BUILD)/6_pdn.sum: $(PDN_IN)
 $(BUILD)/7_gpl.sum: $(GPL_IN)
 $(BUILD)/8_dpl.sum: $(DPL_IN)
+$(BUILD)/9_cts.sum: $(CTS_IN)
+$(BUILD)/10_grt.sum: $(GRT_IN)
+$(BUILD)/11_drt.sum: $(DRT_IN)
+$(BUILD)/final.sum: $(FINAL_IN)
+$(BUILD)/gds.sum: $(GDS_IN)
+$(BUILD)/views.sum: $(VIEWS_IN)
+$(BUILD)/picture.sum: $(PICTURE_IN)
 
 $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude &: $(BUILD)/1_synth.sum
 	cd $(ROOT) && RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
@@ -62,6 +88,29 @@ STAGE_5_scan := scan
 STAGE_6_pdn := pdn
 STAGE_7_gpl := global_place
 STAGE_8_dpl := detail_place
+STAGE_9_cts := cts
+STAGE_10_grt := global_route
+STAGE_11_drt := detail_route
+STAGE_final := final
+
+$(BUILD)/final.odb: export FINAL_SOURCE := $(FINAL_SOURCE)
+
+# the routed layout with the kit's cell and macro layouts merged in
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	cd $(ROOT) && $(PYTHON_EXE) flow/gds.py $(TOP) $(BUILD)/final.def $@ > $(BUILD)/final.gds.log
+
+# Hand-off views: abstract, netlist and constraints in one session, then timing models and parasitics in one
+# session a corner, so that neither model takes the other corner's delays. The models read the constraints
+# without the driving cell, which would otherwise add its delay to every arc.
+$(BUILD)/views/$(TOP).lef: $(BUILD)/views.sum
+	mkdir -p $(BUILD)/views
+	sed '/^set_driving_cell/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/views/model.sdc
+	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/views/views.log flow/views.tcl
+	cd $(ROOT) && for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/views/$$corner.log flow/timing_model.tcl || exit 1; done
+
+$(BUILD)/layout.png: $(BUILD)/picture.sum
+	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(TOP) $(BUILD)/final.def $@
 
 # checks of the placed design against the floorplan and scan targets, and of constraints, macros and supplies
 check: check-floorplan check-flow

@@ -51,3 +51,10 @@ set scan_chain_clocks {clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix p
 # placement and routing
 set signal_layers {Metal2 TopMetal1}
 set flow_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# repair after the tree
+set hold_margin 0.1
+
+# routing and finishing
+set antenna_diode sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

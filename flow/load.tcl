@@ -19,7 +19,6 @@ proc load_stage {name} {
 proc read_constraints {mode {file ""}} {
   global sdc_func sdc_shift
   if {$file eq ""} { set file [expr {$mode eq "func" ? $sdc_func : $sdc_shift}] }
-  set ::clock_tree_built 0
   read_sdc $file
   source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 }

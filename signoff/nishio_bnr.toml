@@ -30,6 +30,11 @@ reason = "scan flops replace plain ones after synthesis and the chains are stitc
 
 [power]
 workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+# the chip's TopMetal2 taps: five on the north edge and five on the south edge for each rail, on the block's pins
+sources.VDD = [["TopMetal1", 323.82, 27.58], ["TopMetal1", 323.82, 1597.82], ["TopMetal1", 928.62, 27.58], ["TopMetal1", 928.62, 1597.82], ["TopMetal1", 1609.02, 27.58], ["TopMetal1", 1609.02, 1597.82], ["TopMetal1", 2213.82, 27.58], ["TopMetal1", 2213.82, 1597.82], ["TopMetal1", 2818.62, 27.58], ["TopMetal1", 2818.62, 1597.82]]
+sources.VSS = [["TopMetal1", 361.62, 34.58], ["TopMetal1", 361.62, 1590.82], ["TopMetal1", 966.42, 34.58], ["TopMetal1", 966.42, 1590.82], ["TopMetal1", 1571.22, 34.58], ["TopMetal1", 1571.22, 1590.82], ["TopMetal1", 2176.02, 34.58], ["TopMetal1", 2176.02, 1590.82], ["TopMetal1", 2780.82, 34.58], ["TopMetal1", 2780.82, 1590.82]]
 
 [[allow]]
 what = "unread_input"

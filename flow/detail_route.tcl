@@ -1,0 +1,34 @@
+source flow/load.tcl
+source flow/report_timing.tcl
+source flow/report_clocks.tcl
+load_stage 10_grt
+set ::clock_tree_built 1
+read_constraints func
+
+# Plain fill goes in before the router, which then routes around it. Decap cells are left out, because they
+# break the kit's Metal1 spacing rule.
+filler_placement $fill_cells
+global_connect
+check_placement
+
+set route_args [list -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
+  -output_drc $build_dir/11_drt.drc.rpt -drc_report_iter_step 10 -verbose 1]
+detailed_route {*}$route_args
+
+# Diodes need room, so fill comes out around each further round of antenna repair.
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $build_dir/11_drt.antenna.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+save_stage 11_drt
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_groups $build_dir/11_drt.timing.rpt
+report_hold $build_dir/11_drt.timing.rpt

@@ -1,0 +1,50 @@
+source flow/load.tcl
+source flow/report_timing.tcl
+source flow/report_clocks.tcl
+load_stage 9_cts
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $flow_dont_use
+
+# more of Metal2 and Metal3 held back, where the cells' pins crowd them
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# an overflow stops the flow here, before detailed routing
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/10_grt.congestion.rpt -verbose
+
+# timing on the routes, with scan_en free so that the shift paths keep their hold repair
+estimate_parasitics -global_routing
+report_groups $build_dir/10_grt.before_repair.rpt
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/10_grt.congestion_repair.rpt
+
+# Diodes and layer jumpers on long nets, placed and routed by the repair itself. A jumper can lengthen a net,
+# so slew and timing are repaired once more after it.
+repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/10_grt.congestion_antenna.rpt
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+check_placement
+check_antennas -report_file $build_dir/10_grt.antenna.rpt
+
+save_stage 10_grt
+
+estimate_parasitics -global_routing
+report_groups $build_dir/10_grt.timing.rpt
+report_hold $build_dir/10_grt.timing.rpt
+report_clock_arrivals $build_dir/10_grt.clocks.rpt
