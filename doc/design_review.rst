@@ -25,7 +25,7 @@ done after the specification was written.
      - high
      - Synchronizers into ``clk_pix``, the reset synchronizer and the root
        enable logic sit ahead of the root gate.
-     - ``gate_closed``
+     - ``idle`` (table write and update after a long idle gap, then a frame)
    * - D2
      - ``presetn`` during a waiting table access clears only the ``pclk`` half;
        the old access still happens and the next one takes a stale acknowledge.
@@ -84,7 +84,8 @@ done after the specification was written.
      - Both edge power bars on TopMetal1 short each rail's straps to the other.
      - medium
      - Edge bars on Metal5, one per rail, joined by TopVia1 to their own straps.
-     - grid, IR and DRC checks of the first full run (not yet run)
+     - grid, IR and DRC checks of the first full run (not yet run); the flow's
+       own check holds the placed grid to one piece per rail
    * - D11
      - At 12 lanes four macro columns leave too narrow an east strip.
      - medium
