@@ -58,3 +58,23 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - --
      - --
      - ``bench.rst``
+   * - routing trial on the first tree
+     - RTL of 18:27, between ``6369dfa`` and ``0f4a033``
+     - detailed route, not converged
+     - -0.529 (global route)
+     - -3.53
+     - +0.228 fast, +0.823 slow
+     - 0
+     - 1,423 router violations after pass 12
+     - not recorded
+     - ``routing_trial.rst``
+   * - own checks on the placed netlist
+     - ``0f4a033``
+     - detailed placement
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 53.9% utilization
+     - ``own_checks.rst``
