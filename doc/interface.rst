@@ -168,6 +168,10 @@ pixel without an accepted frame                   discarded, no line-store acces
                                                   DONE stays 0
 ``rst_pix_n`` while an update is pending          the flag stays set; the copy happens at the first frame
                                                   start after the release
+table access in the first four ``pclk`` cycles    ``pslverr``, no effect, while the ``pclk`` side still sees the
+after ``rst_pix_n`` rises                         pixel domain in reset through its synchronizers
+table access racing a ``rst_pix_n`` assertion     the outcome follows whichever the ``pclk`` side sees first: the
+                                                  acknowledge (performed, no error) or the reset (``pslverr``)
 ================================================= ==============================================================
 
 
@@ -200,6 +204,8 @@ Macro ``m`` is table bank ``m`` for ``m < LANES`` and line buffer ``m - LANES``
 otherwise.
 DONE is set when a test finishes and cleared when RUN is written 0 or a new test
 starts; FAIL flags are cleared when a test starts and are valid while DONE is 1.
+A test runs once for each rise of RUN: after a test ends or is aborted, RUN must
+be written 0 and then 1 to start another.
 
 ``tdo`` shows, after each rising edge of ``tck`` in Shift-IR or Shift-DR, bit 0
 of the register being shifted, and 0 in other states.
