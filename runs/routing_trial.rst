@@ -68,3 +68,23 @@ Metal4 supply pins and the Metal5 macro straps.
 The next run should give those nets a way round (a routing channel east of the
 third column, or the east region's pins moved to the band's height) before
 detailed routing is tried again.
+
+Second tree
+-----------
+
+A second tree, from the committed tap script on the RTL of commit ``0f4a033``,
+brought the pixel port registers to 0.156 ns of the mean ``clk_pix`` arrival
+(5.205 ns at the slow corner) and the APB port registers to 0.175 ns.
+After global route and repair (no overflow, 24.3% usage, 5.90 m of wire):
+
+::
+
+   wns -2.185 ns   tns -29.455 ns   failing endpoints 60
+   lane arithmetic   -0.047   6
+   normalizer        -0.121   3
+   hold fast: worst 0.192 ns, total -0.632 ns, failing endpoints 2
+
+The worst paths lie outside the five reported groups, and the clock report after
+repair shows the APB port registers 4.2 ns off the ``pclk`` mean; both are still
+to be diagnosed.
+Detailed routing of this tree was not reached.
