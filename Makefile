@@ -30,9 +30,11 @@ verify-bad:
 
 ci: mutants check early
 
-# the whole flow from the RTL to the GDS and its hand-off views, then every sign-off check
+# The whole flow from the RTL to the GDS and its hand-off views, the project's own checks on the routed
+# database with their bad inputs, then every sign-off check.
 signoff:
 	$(MAKE) -C flow gds views picture
+	$(MAKE) -C verify all bad
 	$(SIGNOFF)
 
 clean:

@@ -30,12 +30,13 @@ REPORTS := $(call source,flow/report_timing.tcl flow/report_clocks.tcl)
 CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl) $(REPORTS) $(SDC) $(SHARED)
 GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl) $(REPORTS) $(SDC) $(SHARED)
 DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl) $(REPORTS) $(SDC) $(SHARED)
+ECO_IN := $(BUILD)/11_drt.odb $(call source,flow/eco.tcl) $(REPORTS) $(SDC) $(SHARED)
 FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
 GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
 VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC) $(SHARED)
 PICTURE_IN := $(BUILD)/final.odb $(call source,flow/picture.py)
 
-.PHONY: all synth floorplan macros pins scan pdn gpl dpl cts grt drt final gds views picture check check-floorplan check-flow check-bad ci congestion early clean FORCE
+.PHONY: all synth floorplan macros pins scan pdn gpl dpl cts grt drt eco final gds views picture check check-floorplan check-flow check-bad ci congestion early clean FORCE
 all: dpl
 
 synth: $(BUILD)/1_synth.v
@@ -49,6 +50,7 @@ dpl: $(BUILD)/8_dpl.odb
 cts: $(BUILD)/9_cts.odb
 grt: $(BUILD)/10_grt.odb
 drt: $(BUILD)/11_drt.odb
+eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/views/$(TOP).lef
@@ -70,6 +72,7 @@ $(BUILD)/8_dpl.sum: $(DPL_IN)
 $(BUILD)/9_cts.sum: $(CTS_IN)
 $(BUILD)/10_grt.sum: $(GRT_IN)
 $(BUILD)/11_drt.sum: $(DRT_IN)
+$(BUILD)/12_eco.sum: $(ECO_IN)
 $(BUILD)/final.sum: $(FINAL_IN)
 $(BUILD)/gds.sum: $(GDS_IN)
 $(BUILD)/views.sum: $(VIEWS_IN)
@@ -91,6 +94,7 @@ STAGE_8_dpl := detail_place
 STAGE_9_cts := cts
 STAGE_10_grt := global_route
 STAGE_11_drt := detail_route
+STAGE_12_eco := eco
 STAGE_final := final
 
 $(BUILD)/final.odb: export FINAL_SOURCE := $(FINAL_SOURCE)

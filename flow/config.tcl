@@ -24,6 +24,11 @@ set utilization 0.53
 set utilization_growth 0.05
 set aspect_ratio 0.5
 set die_margin 40.0
+# The outline fixed at RTL freeze: a 2:1 core at 53% utilization of the frozen RTL's synthesized cells, their scan
+# twins and the macros, in whole sites and rows, with the die margin on every side. The floorplan adopts it, and
+# still reports the outline that the present netlist would give.
+set core_size {3070.08 1542.24}
+set die_size {3150.72 1625.40}
 
 # macros, four rows of three, measured from the core's west edge
 set macro_west_strip 110.0

@@ -11,8 +11,8 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-set route_args [list -bottom_routing_layer Metal1 -top_routing_layer [lindex $signal_layers 1] \
-  -output_drc $build_dir/11_drt.drc.rpt -drc_report_iter_step 10 -verbose 1]
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
+set route_args [list -output_drc $build_dir/11_drt.drc.rpt -drc_report_iter_step 10 -verbose 1]
 detailed_route {*}$route_args
 
 # Diodes need room, so fill comes out around each further round of antenna repair.

@@ -23,14 +23,20 @@ foreach inst [[block] getInsts] {
   set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
 }
 
-# 2:1 core at the target utilization, rounded up to whole sites and rows
+# 2:1 core at the target utilization, rounded up to whole sites and rows: the outline that this netlist would give
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set derived_height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
+set derived_width [expr {ceil($core_area / $derived_height / $site_width) * $site_width}]
+
+# the outline fixed at RTL freeze
+lassign $core_size core_width core_height
+lassign $die_size die_width die_height
+set margin_x [expr {($die_width - $core_width) / 2}]
+set margin_y [expr {($die_height - $core_height) / 2}]
+foreach {value grid what} [list $core_width $site_width "core width" $core_height $row_height "core height" \
+    $margin_x $site_width "die margin" $margin_y $row_height "die margin"] {
+  if {abs($value / $grid - round($value / $grid)) > 1e-6} { error "$what $value is not a multiple of $grid" }
+}
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -45,6 +51,7 @@ set summary [join [list \
   [format "cell_area_um2 %.0f" $cell_area] \
   [format "scan_area_um2 %.0f" $scan_area] \
   [format "macro_area_um2 %.0f" $macro_area] \
+  [format "derived_core_um %.2f %.2f" $derived_width $derived_height] \
   [format "core_um %.2f %.2f" $core_width $core_height] \
   [format "die_um %.2f %.2f" $die_width $die_height] \
   [format "utilization_pct %.1f" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]] \

@@ -6,11 +6,27 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $flow_dont_use
 
-# more of Metal2 and Metal3 held back, where the cells' pins crowd them
+# More of Metal2 and Metal3 is held back, where the cells' pins crowd them. The layers above keep their whole
+# capacity: wires that cross a macro row go over it on TopMetal1, and even a 15% cut there sent clock nets
+# around the macros, 4 ns late.
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+
+# Over each macro, Metal4 holds only the macro's own obstructions and its upright supply pins, with 0.26 um slits
+# between them that no wire fits with its spacing, but that both routers took for tracks: with only a global-route
+# adjustment there, the detailed router left about 2,000 Metal4 shorts with the supplies over the south macro
+# rows. A routing obstruction over each whole macro closes Metal4 there for both routers (the final stage takes it
+# out again). Metal5 over a macro gives up the share of its supply straps: two of 2.2 um with their spacing in
+# every 20 um is 0.26, and 0.3 with their vias.
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+foreach macro [macro_insts] {
+  set box [$macro getBBox]
+  odb::dbObstruction_create [block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  set area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  set_global_routing_region_adjustment $area -layer Metal5 -adjustment 0.3
+}
 
 # an overflow stops the flow here, before detailed routing
 pin_access

@@ -4,7 +4,7 @@ proc report_hold {file_name} {
   puts $out ""
   foreach corner {fast slow} {
     # a later search frees the paths of an earlier one, so the worst slack is read at once
-    set worst [get_property [lindex [find_timing_paths -path_delay min -corner $corner] 0] slack]
+    set worst [get_property [lindex [find_timing_paths -path_delay min -corner $corner -sort_by_slack] 0] slack]
     set failing [find_timing_paths -path_delay min -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max 0]
     set total 0.0

@@ -32,12 +32,14 @@ close $excluded
 synth -flatten -top $top -extra-map +/choices/kogge-stone.v -run :fine
 synth -top $top -extra-map +/choices/kogge-stone.v -run fine:check
 
-# register clock gates, with their test enable on test_mode
+# Register clock gates. Their enable is the register's load enable, so their test enable is scan_en: open for
+# shift, and in capture and in test mode they keep the register's function. On test_mode they would load every
+# gated register on every edge in test mode, where register and table access must still work.
 setattr -set rtl_gate 1 t:sg13g2_slgcp_1
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 4
 yosys cd $top
 foreach cell [tee -q -s result.string select -list t:sg13g2_slgcp_1 a:rtl_gate %d] {
-  connect -port [lindex [split $cell /] end] SCE test_mode
+  connect -port [lindex [split $cell /] end] SCE scan_en
 }
 yosys cd
 setattr -unset rtl_gate t:sg13g2_slgcp_1

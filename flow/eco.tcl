@@ -1,0 +1,82 @@
+source flow/load.tcl
+source flow/report_timing.tcl
+source flow/report_clocks.tcl
+load_stage 11_drt
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $flow_dont_use
+set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
+
+# The Metal4 obstructions over the macros stay in the database from global routing; Metal5 over a macro gives up
+# the share of its supply straps, as there.
+foreach macro [macro_insts] {
+  set box [$macro getBBox]
+  set area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  set_global_routing_region_adjustment $area -layer Metal5 -adjustment 0.3
+}
+
+# each cell's master, place and nets before the repair
+set before [dict create]
+foreach inst [[block] getInsts] {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [[$iterm getNet] getName] }
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+}
+
+# repair on extracted parasitics, with scan_en free as in the earlier stages
+remove_fillers
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# The router keeps the wires of every net whose pins stayed, so the nets of each new, resized, moved or removed
+# cell lose theirs and are routed again.
+set touched [dict create]
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    dict unset before $name
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+  }
+}
+dict for {name entry} $before {
+  foreach net_name [lindex $entry 2] { dict set touched $net_name 1 }
+}
+set rerouted 0
+foreach net_name [dict keys $touched] {
+  set net [[block] findNet $net_name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+global_route -end_incremental
+
+filler_placement $fill_cells
+global_connect
+check_placement
+set route_args [list -output_drc $build_dir/12_eco.drc.rpt -verbose 1]
+detailed_route {*}$route_args
+check_antennas -report_file $build_dir/12_eco.antenna.rpt
+if {![design_is_routed]} { error "unrouted nets remain" }
+
+save_stage 12_eco
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+report_groups $build_dir/12_eco.timing.rpt
+report_hold $build_dir/12_eco.timing.rpt
+report_clock_arrivals $build_dir/12_eco.clocks.rpt
