@@ -44,9 +44,11 @@ Port           Dir   Width  Clock     Function
 
 Inputs are sampled and outputs launched on the rising edge of their clock.
 Everything below holds with ``test_mode`` at 0.
-With ``test_mode`` at 1 every clock gate is open and every reset acts straight from
-its pin, for scan; register and table access still work, but filtering and the
-reset rules are not defined.
+With ``test_mode`` at 1 every clock gate of the RTL is open and every reset acts
+straight from its pin, for scan; the register gates inferred in synthesis open
+with ``scan_en``.
+Register and table access still work, but filtering and the reset rules are not
+defined.
 ``out_*`` come straight from registers at the east edge, and ``in_*`` go
 straight into registers at the west edge.
 ``tdo`` is launched by a register on the rising edge of ``tck``; IEEE 1149.1

@@ -378,6 +378,10 @@ the root enable and the ``A_BIST_EN`` register are clocked ahead of the root
 gate, so that a request from another domain is seen while the rest is stopped.
 Below the root gate are gates for each lane, each bank port, the line store, the
 window former and the normalizer, and register gates inferred in synthesis.
+The inferred register gates are ``sg13g2_slgcp_1`` cells too, but with ``scan_en``
+on their test enable, since their enable is the register's own load enable:
+they open for scan shift and otherwise keep the register's function, also with
+``test_mode`` at 1.
 
 
 Table access
@@ -431,3 +435,30 @@ and none ends on a synchronizer's first stage.
 ``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en`` and ``test_mode`` are declared
 in the RTL, with ``scan_out`` tied low there; the chains are stitched in the
 flow.
+
+
+Physical outline
+----------------
+
+The outline was derived at RTL freeze from the synthesized area of the frozen
+RTL (``flow/floorplan.tcl``, which still reports the outline that the present
+netlist would give) and is fixed in ``flow/config.tcl``:
+
+================================ =====================================
+Item                             Value
+================================ =====================================
+standard cells (synthesized)     629,018 um2
+scan flops over plain flops      78,919 um2
+macros (12)                      1,801,229 um2
+utilization of the core          53.0% (cells, scan twins and macros)
+core                             3,070.08 x 1,542.24 um (2:1, long side
+                                 east-west, whole sites and rows)
+die                              3,150.72 x 1,625.40 um (40.32 um
+                                 margin east and west, 41.58 um north
+                                 and south)
+================================ =====================================
+
+The macros stand in four rows of three, the outer rows on the core's north and
+south edges and the inner rows facing the central band that holds the lanes;
+the pixel ports are at mid-height on the west and east edges, and the APB, TAP
+and scan ports on the south edge east of the macros.

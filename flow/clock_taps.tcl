@@ -118,14 +118,18 @@ proc align_port_registers {clocks tolerance branch_limit} {
         continue
       }
       if {[llength $chain] && [loads [lindex $step 0]] > 1} break
-      lappend chain [list $inst [lindex $step 1]]
+      lappend chain [list [$inst getName] [lindex $step 1]]
     }
     if {[llength $chain] < 2} continue
     dict lappend chains [lindex $chain 0 0] [list $offset $chain]
   }
 
+  # Chains are kept by instance name: two chains can share their upper buffers, and a buffer that one chain's
+  # bypass has removed is skipped in the next.
   set removed 0
-  dict for {bottom entries} $chains {
+  dict for {bottom_name entries} $chains {
+    set bottom [[block] findInst $bottom_name]
+    if {$bottom eq "NULL"} continue
     if {[branch_sinks [[$bottom findITerm X] getNet]] > $branch_limit} continue
     set offsets [lmap entry $entries { lindex $entry 0 }]
     set excess [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
@@ -133,7 +137,9 @@ proc align_port_registers {clocks tolerance branch_limit} {
     set step [expr {([lindex $chain 0 1] - [lindex $chain end 1]) / ([llength $chain] - 1) / 1.05}]
     set count [expr {min(round($excess / $step), [llength $chain] - 1)}]
     foreach link [lrange $chain end-[expr {$count - 1}] end] {
-      bypass [lindex $link 0]
+      set buffer [[block] findInst [lindex $link 0]]
+      if {$buffer eq "NULL"} continue
+      bypass $buffer
       incr removed
     }
   }
