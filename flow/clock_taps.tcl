@@ -161,7 +161,8 @@ proc branch_sinks {net} {
     if {$output eq "NULL"} { set output [[$iterm getInst] findITerm GCLK] }
     if {$output eq "NULL"} {
       if {![string match clkload* [[$iterm getInst] getName]]} { incr count }
-    } else {
+    } elseif {[$output getNet] ne "NULL"} {
+      # a dummy load of the tree builder is a buffer whose output drives nothing
       incr count [branch_sinks [$output getNet]]
     }
   }
