@@ -123,6 +123,8 @@ gating-bad:
 
 mbist-bad: $(NETLIST) $(MODELS)
 	@$(call expect_fail,mbist,$(call mbist_check,$(NETLIST),$(BAD)/stuck_bit,$(CASES)/sram_stuck_bit.v $(SRAM_CORE),'+stuck_macro=g_buffer[2]'),FIGURE mbist_fail_flags 0x400)
+	@$(call spoil_netlist,bist_enable_early)
+	@$(call expect_fail,mbist_enable,$(call mbist_check,$(BAD)/bist_enable_early.v,$(BAD)/bist_enable_early,$(SRAM)),line buffer 2: access in a cycle next to an A_BIST_EN edge)
 
 utilization-bad:
 	@mkdir -p $(BAD) && cd $(ROOT) && DB=$(DATABASE) FAULT=core_doubled BAD_DB=$(BAD)/core_doubled.odb \

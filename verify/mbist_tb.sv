@@ -57,6 +57,33 @@ module mbist_tb;
   int pixel_cycles = 0;
   always @(posedge clk_pix) pixel_cycles++;
 
+  // The macros' datasheet asks for a cycle without access on either side of an A_BIST_EN edge. Each macro's pins
+  // are watched at every rising edge of clk_pix; a test gives each macro one rise and one fall.
+  bist_enable_watch #(.NAME("bank 0")) watch_0 (.clk(clk_pix), .enable(dut.\u_core.g_bank[0].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[0].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[0].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("bank 1")) watch_1 (.clk(clk_pix), .enable(dut.\u_core.g_bank[1].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[1].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[1].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("bank 2")) watch_2 (.clk(clk_pix), .enable(dut.\u_core.g_bank[2].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[2].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[2].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("bank 3")) watch_3 (.clk(clk_pix), .enable(dut.\u_core.g_bank[3].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[3].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[3].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("bank 4")) watch_4 (.clk(clk_pix), .enable(dut.\u_core.g_bank[4].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[4].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[4].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("bank 5")) watch_5 (.clk(clk_pix), .enable(dut.\u_core.g_bank[5].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[5].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[5].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("bank 6")) watch_6 (.clk(clk_pix), .enable(dut.\u_core.g_bank[6].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[6].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[6].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("bank 7")) watch_7 (.clk(clk_pix), .enable(dut.\u_core.g_bank[7].u_bank.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_core.g_bank[7].u_bank.u_sram.u_macro .A_MEN), .bist_access(dut.\u_core.g_bank[7].u_bank.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("line buffer 0")) watch_8 (.clk(clk_pix), .enable(dut.\u_frontend.u_store.g_buffer[0].u_buffer.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_frontend.u_store.g_buffer[0].u_buffer.u_sram.u_macro .A_MEN), .bist_access(dut.\u_frontend.u_store.g_buffer[0].u_buffer.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("line buffer 1")) watch_9 (.clk(clk_pix), .enable(dut.\u_frontend.u_store.g_buffer[1].u_buffer.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_frontend.u_store.g_buffer[1].u_buffer.u_sram.u_macro .A_MEN), .bist_access(dut.\u_frontend.u_store.g_buffer[1].u_buffer.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("line buffer 2")) watch_10 (.clk(clk_pix), .enable(dut.\u_frontend.u_store.g_buffer[2].u_buffer.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_frontend.u_store.g_buffer[2].u_buffer.u_sram.u_macro .A_MEN), .bist_access(dut.\u_frontend.u_store.g_buffer[2].u_buffer.u_sram.u_macro .A_BIST_MEN));
+  bist_enable_watch #(.NAME("line buffer 3")) watch_11 (.clk(clk_pix), .enable(dut.\u_frontend.u_store.g_buffer[3].u_buffer.u_sram.u_macro .A_BIST_EN),
+    .access(dut.\u_frontend.u_store.g_buffer[3].u_buffer.u_sram.u_macro .A_MEN), .bist_access(dut.\u_frontend.u_store.g_buffer[3].u_buffer.u_sram.u_macro .A_BIST_MEN));
+
   // one tck cycle: tdo is sampled and tms and tdi are set half a cycle ahead of the rising edge
   task automatic step(input logic mode, input logic data, output logic seen);
     @(negedge tck);
@@ -158,6 +185,29 @@ module mbist_tb;
       $display("MBIST_STATUS shows BUSY together with DONE");
       misses++;
     end
+    for (int m = 0; m < MACROS; m++) begin
+      int edges;
+      int edge_misses;
+      case (m)
+        0: begin edges = watch_0.edges; edge_misses = watch_0.misses; end
+        1: begin edges = watch_1.edges; edge_misses = watch_1.misses; end
+        2: begin edges = watch_2.edges; edge_misses = watch_2.misses; end
+        3: begin edges = watch_3.edges; edge_misses = watch_3.misses; end
+        4: begin edges = watch_4.edges; edge_misses = watch_4.misses; end
+        5: begin edges = watch_5.edges; edge_misses = watch_5.misses; end
+        6: begin edges = watch_6.edges; edge_misses = watch_6.misses; end
+        7: begin edges = watch_7.edges; edge_misses = watch_7.misses; end
+        8: begin edges = watch_8.edges; edge_misses = watch_8.misses; end
+        9: begin edges = watch_9.edges; edge_misses = watch_9.misses; end
+        10: begin edges = watch_10.edges; edge_misses = watch_10.misses; end
+        default: begin edges = watch_11.edges; edge_misses = watch_11.misses; end
+      endcase
+      if (edges != 2) begin
+        $display("A_BIST_EN of %s changed %0d times, not twice", macro_name(m), edges);
+        misses++;
+      end
+      if (edge_misses != 0) misses++;
+    end
     fail = status[2 +: MACROS];
     for (int m = 0; m < MACROS; m++)
       if (fail[m]) $display("FAIL flag of %s is set", macro_name(m));
@@ -166,6 +216,49 @@ module mbist_tb;
     if (misses == 0) $display("PASS");
     else $display("FAIL");
     $finish(0);
+  end
+
+endmodule
+
+
+// counts A_BIST_EN edges at one macro and reports an access in the cycle before or after one
+module bist_enable_watch #(
+  parameter string NAME = ""
+) (
+  input logic clk,
+  input logic enable,
+  input logic access,
+  input logic bist_access
+);
+
+  int edges = 0;
+  int misses = 0;
+  logic armed = 1'b0;
+  logic last_enable = 1'b0;
+  logic last_busy = 1'b0;
+
+  // The pins are read at the edge, before the registers behind them change. Watching starts at the first known
+  // A_BIST_EN; an unknown one after that is a miss.
+  always @(posedge clk) begin
+    logic busy;
+    busy = access !== 1'b0 || bist_access !== 1'b0;
+    if (enable !== 1'b0 && enable !== 1'b1) begin
+      if (armed) begin
+        $display("%s: A_BIST_EN is unknown at %0t", NAME, $time);
+        misses++;
+      end
+    end else begin
+      if (armed && enable !== last_enable) begin
+        edges++;
+        if (busy || last_busy) begin
+          $display("%s: access in a cycle next to an A_BIST_EN edge at %0t", NAME, $time);
+          misses++;
+        end
+      end
+      armed = 1'b1;
+      last_enable = enable;
+    end
+    last_busy = busy;
   end
 
 endmodule

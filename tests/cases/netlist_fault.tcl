@@ -69,6 +69,20 @@ switch $::env(FAULT) {
     }
     puts "bypassed $count clock gates"
   }
+  bist_enable_early {
+    # A_BIST_EN of line buffer 2 taken from its register's input, so that it moves a cycle early
+    set macro [$block findInst {u_frontend.u_store.g_buffer\[2\].u_buffer.u_sram.u_macro}]
+    if {$macro eq "NULL"} { error "no macro of line buffer 2" }
+    set driver [[[$macro findITerm A_BIST_EN] getNet] getFirstOutput]
+    while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set flop [$driver getInst]
+    set early [[$flop findITerm D] getNet]
+    [$macro findITerm A_BIST_EN] disconnect
+    [$macro findITerm A_BIST_EN] connect $early
+    puts "A_BIST_EN of [$macro getName] moved from [$flop getName] to its input [$early getName]"
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
