@@ -11,18 +11,22 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# The router's passes are capped, so that a database that does not route clean still reaches the final stage and
+# sign-off with its violations counted there; the report after each pass shows where they lie.
+set route_passes 12
+set antenna_route_passes 4
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
-set route_args [list -output_drc $build_dir/11_drt.drc.rpt -drc_report_iter_step 10 -verbose 1]
-detailed_route {*}$route_args
+set route_args [list -output_drc $build_dir/11_drt.drc.rpt -drc_report_iter_step 1 -verbose 1]
+detailed_route {*}$route_args -droute_end_iter $route_passes
 
 # Diodes need room, so fill comes out around each further round of antenna repair.
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   remove_fillers
   repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
   filler_placement $fill_cells
   global_connect
   check_placement
-  detailed_route {*}$route_args
+  detailed_route {*}$route_args -droute_end_iter $antenna_route_passes
 }
 check_antennas -report_file $build_dir/11_drt.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
