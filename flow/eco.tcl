@@ -69,8 +69,10 @@ global_route -end_incremental
 filler_placement $fill_cells
 global_connect
 check_placement
-set route_args [list -output_drc $build_dir/12_eco.drc.rpt -verbose 1]
-detailed_route {*}$route_args
+# The router's first pass routes the touched nets; the passes after it work on all violations left, so they are
+# capped as in the detailed-route stage.
+set route_args [list -output_drc $build_dir/12_eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
+detailed_route {*}$route_args -droute_end_iter 3
 check_antennas -report_file $build_dir/12_eco.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 
