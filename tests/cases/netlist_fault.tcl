@@ -1,13 +1,13 @@
 read_db $::env(DB)
 set block [ord::get_db_block]
 
-# loads of a net, looking through buffers
+# loads of a net, looking through buffers and the delay cells of hold repair
 proc loads_through_buffers {net} {
   set found {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]} {
       lappend found {*}[loads_through_buffers [[$inst findITerm X] getNet]]
     } else {
       lappend found $iterm
