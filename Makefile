@@ -2,7 +2,7 @@ THREADS ?= 8
 CONFIG := signoff/nishio_bnr.toml
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 
-.PHONY: ci bench mutants place check early verify verify-bad signoff clean
+.PHONY: ci bench mutants place check early verify verify-bad signoff ir-picture clean
 
 # sources, bench, coverage and mutants on the RTL
 bench:
@@ -36,6 +36,11 @@ signoff:
 	$(MAKE) -C flow gds views picture
 	$(MAKE) -C verify all bad
 	$(SIGNOFF)
+	$(MAKE) ir-picture
+
+# the static IR drop map from sign-off's node voltages, at the typical corner's 1.2 V
+ir-picture:
+	$(PYTHON_EXE) flow/ir_picture.py build/signoff/nishio_bnr/ir build/flow/final.def build/flow/ir.png 1.2
 
 clean:
 	rm -rf build/flow build/signoff

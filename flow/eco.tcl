@@ -10,13 +10,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
-# The Metal4 obstructions over the macros stay in the database from global routing; Metal5 over a macro gives up
-# the share of its supply straps, as there.
-foreach macro [macro_insts] {
-  set box [$macro getBBox]
-  set area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  set_global_routing_region_adjustment $area -layer Metal5 -adjustment 0.3
-}
+# The Metal4 and Metal5 obstructions over the macros stay in the database from global routing.
 
 # each cell's master, place and nets before the repair
 set before [dict create]

@@ -17,15 +17,17 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 # Over each macro, Metal4 holds only the macro's own obstructions and its upright supply pins, with 0.26 um slits
 # between them that no wire fits with its spacing, but that both routers took for tracks: with only a global-route
 # adjustment there, the detailed router left about 2,000 Metal4 shorts with the supplies over the south macro
-# rows. A routing obstruction over each whole macro closes Metal4 there for both routers (the final stage takes it
-# out again). Metal5 over a macro gives up the share of its supply straps: two of 2.2 um with their spacing in
-# every 20 um is 0.26, and 0.3 with their vias.
+# rows. Metal5 over a macro carries the straps that cross those supplies, two of 2.2 um in every 20 um, and wires
+# that ran between them over the south inner row left most of the violations after eight passes (1,517 of them).
+# A routing obstruction over each whole macro on Metal4 and Metal5 closes both for both routers, so that wires
+# cross a macro row only on TopMetal1 and run along it in the channels and the band; the final stage takes the
+# obstructions out again.
 set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set metal5 [[[ord::get_db] getTech] findLayer Metal5]
 foreach macro [macro_insts] {
   set box [$macro getBBox]
   odb::dbObstruction_create [block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  set area [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
-  set_global_routing_region_adjustment $area -layer Metal5 -adjustment 0.3
+  odb::dbObstruction_create [block] $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 
 # an overflow stops the flow here, before detailed routing
