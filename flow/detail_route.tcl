@@ -46,6 +46,10 @@ if {![design_is_routed]} { error "unrouted nets remain" }
 
 save_stage 11_drt
 
+# the timer sees extracted parasitics only once they are read back from SPEF; without that it takes wires as
+# having none
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/11_drt.spef
+read_spef $build_dir/11_drt.spef
 report_groups $build_dir/11_drt.timing.rpt
 report_hold $build_dir/11_drt.timing.rpt

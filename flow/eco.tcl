@@ -24,7 +24,11 @@ foreach inst [[block] getInsts] {
 
 # repair on extracted parasitics, with scan_en free as in the earlier stages
 remove_fillers
+# the timer sees extracted parasitics only once they are read back from SPEF; without that it takes wires as
+# having none
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/12_eco.spef
+read_spef $build_dir/12_eco.spef
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -72,7 +76,11 @@ if {![design_is_routed]} { error "unrouted nets remain" }
 
 save_stage 12_eco
 
+# the timer sees extracted parasitics only once they are read back from SPEF; without that it takes wires as
+# having none
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/12_eco.spef
+read_spef $build_dir/12_eco.spef
 report_groups $build_dir/12_eco.timing.rpt
 report_hold $build_dir/12_eco.timing.rpt
 report_clock_arrivals $build_dir/12_eco.clocks.rpt
