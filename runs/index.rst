@@ -78,3 +78,23 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - --
      - 53.9% utilization
      - ``own_checks.rst``
+   * - first pass, Metal4 closed over the macros
+     - ``43e1a5d``
+     - GDS, full sign-off run
+     - -1.919 (sign-off)
+     - -21.33 (sign-off)
+     - -0.760 slow, -0.246 fast (sign-off)
+     - 0
+     - 1,262 router violations, 433 DRC markers, 3 LVS shorts
+     - 863,135 um2 cells, 56.3%
+     - ``first_pass.rst``
+   * - first pass, Metal4 and Metal5 closed over the macros
+     - ``6427933``
+     - GDS, views, full sign-off run, own checks
+     - -2.061 (sign-off)
+     - -32.45 (sign-off)
+     - -0.656 slow, -0.158 fast (sign-off)
+     - 0
+     - 15 router violations, 7 DRC markers, 10 LVS shorts
+     - 865,084 um2 cells, 56.3%
+     - ``first_pass.rst``, ``own_checks.rst``, ``signoff.csv``

@@ -1,40 +1,59 @@
-Own checks on the placed netlist
-================================
+Own checks
+==========
 
-The project's own scripts under ``verify/`` ran on the netlist of the placed
-database of the flow rebuilt at 19:41 from the RTL of commit ``0f4a033``
-(``8_dpl.odb``), with parasitics estimated from placement and ideal clocks, and
-once more on the clock-tree database of a trial tree (``9_cts.odb``), whose 27
-port-tap nets had to be renamed in a scratch copy because the tap script gave
-each new buffer and its net one name.
-None has run on a routed database yet.
+The project's own scripts under ``verify/`` (``make verify`` and
+``make verify-bad``) ran three times: on the placed database of the flow
+rebuilt at 19:41 from the RTL of commit ``0f4a033`` (``8_dpl``, parasitics
+estimated from placement, ideal clocks), on the clock-tree database of a trial
+tree (``9_cts``), and on the routed database of the first full pass
+(``final``, commit ``6427933``'s flow, parasitics extracted with the kit's
+rules; ``runs/first_pass.rst``).
+The first two runs predate the synthesis change of the first pass (register
+clock gates with ``scan_en`` on their test enable) and the ``A_BIST_EN`` watch
+of the MBIST check.
 
-=================== ==================== ====================== ==================
-Check               Target               ``8_dpl``              ``9_cts`` trial
-=================== ==================== ====================== ==================
-scan shift          every chain          7 x 729 and 1 x 334    same
-                                         flops, each at its
+=================== ==================== ================= ================= =====================
+Check               Target               ``8_dpl``         ``9_cts`` trial   ``final``, first pass
+=================== ==================== ================= ================= =====================
+scan shift          every chain          7 x 729 and       same              7 x 729 and 1 x 334,
+                                         1 x 334 flops,                      no flop off a chain
+                                         each at its
                                          length
-four-state reset    no output unknown    0 of 50 unknown        same
-clock-gate share    at least 90%         98.4%                  same
-MBIST via TAP       passes; fails on a   DONE after 5,387       same
-                    faulty model         cycles, no fail flag
-utilization         53%                  53.9%                  55.9%
-full-rate power     --                   111.3 mW               137.7 mW
-quarter rate        at most 40% of full  30.0%                  34.5%
-idle cells          at most 15% of full  0.7%                   3.1%
-=================== ==================== ====================== ==================
+four-state reset    no output unknown    0 of 50 unknown   same              0 of 50 unknown
+clock-gate share    at least 90%         98.4%             same              98.4% (``clk_pix``
+                                                                             99.4%, ``pclk``
+                                                                             91.6%, ``tck`` 54.7%)
+MBIST via TAP       passes; fails on a   DONE after 5,387  same              DONE after 5,387
+                    faulty model         cycles, no fail                     cycles, no fail flag;
+                                         flag                                every macro's
+                                                                             ``A_BIST_EN`` rose and
+                                                                             fell once with no
+                                                                             access beside either
+                                                                             edge
+utilization         53%                  53.9%             55.9%             56.3%
+full-rate power     --                   111.3 mW          137.7 mW          139.8 mW
+quarter rate        at most 40% of full  30.0%             34.5%             34.1%
+idle cells          at most 15% of full  0.7%              3.1%              2.9%
+=================== ==================== ================= ================= =====================
 
-Each script refused its bad input: swapped scan inputs in chain 3 (the pattern
-arrived after 727 shifts), a cut reset on ``out_valid``, bypassed clock gates
-(0.0%), a stuck read bit in line buffer 2 (its fail flag set), a core twice as
-wide (27.0%), and a quarter-rate workload run at full rate (100%).
+Each script refused its bad input in every run: swapped scan inputs in chain 3
+(the pattern arrived after 727 shifts), a cut reset on ``out_valid``, bypassed
+clock gates (0.0%), a stuck read bit in line buffer 2 (its fail flag set), a
+core twice as wide (27.0%), and a quarter-rate workload run at full rate
+(100%).
+On the final netlist the MBIST check also refused a netlist whose line buffer 2
+takes ``A_BIST_EN`` from its register's input, a cycle early (an access beside
+the early fall).
+The scan fault case looks through the hold-repair delay cells since the first
+pass, which put them on some scan paths.
 
 The power figures are estimates: zero-delay activity from Icarus with no glitch
-power, placement parasitics, and a flat test image.
+power, a flat test image, and for ``final`` parasitics extracted at the nominal
+corner.
 OpenSTA charged the macros 2.2 mW at quarter rate against 17.6 mW counted from
 their enabled clock edges, because it takes the gated clock and the enables as
 independent, so the script charges each macro's counted edges at its Liberty
-energy; with OpenSTA's figure the quarter-rate ratio would read 24.5%.
-On the trial tree about 26 mW of the 68.7 mW of cell power at full rate is the
-clock tree.
+energy; with OpenSTA's figure the quarter-rate ratio would read 24.5% on
+``8_dpl``.
+Sign-off's own power figure for the workload (first pass) is in
+``runs/first_pass.rst``.
