@@ -95,8 +95,10 @@ This route was run by the stage scripts of commit ``6427933`` on 6 threads,
 outside ``make``, from a copy of the clock-tree database; final, GDS and picture
 followed by the same scripts.
 The same stages rebuilt by ``make`` on 8 threads from the same clock-tree
-database gave the same router counts after every pass and the same 13
-violations left.
+database gave the same router counts after every pass, the same 13 violations
+left, and a byte-identical final DEF; the two GDS files differ in 1,314 bytes,
+all in the first 0.9 MB, which were not inspected further (GDS cell headers
+carry dates).
 
 Its full sign-off run, ``signoff run signoff/nishio_bnr.toml -j 8 --record``
 (figures in ``runs/signoff.csv``):
