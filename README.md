@@ -104,9 +104,11 @@ the hand-off views and the layout picture, the project's own checks on the
 routed database with their bad inputs (`make verify`, `make verify-bad`), the
 full `signoff run signoff/nishio_bnr.toml`, and the IR drop picture
 (`make ir-picture`).
-On 8 threads the flow takes about 1 h 40 min (synthesis to placement 10 min,
-clock tree 6 min, global route 15 to 20 min, detailed route 35 to 45 min) and the
-sign-off run about 50 min, most of it the DRC deck's extra rules.
+On 8 threads the flow took about 70 min in the first pass (synthesis to
+placement about 10 min, clock tree 6 min, then global route, detailed route,
+final, GDS, views and picture 53 min), the own checks 10 min and the sign-off
+run 50 min, most of it the DRC deck's extra rules; these were separate runs, not
+one timed `make signoff`.
 
 Other targets: `make bench`, `make place`, `make check`, `make early`, and
 `make -C flow <stage>` for one stage of the flow (`synth`, `floorplan`, `macros`,
