@@ -82,7 +82,7 @@
       "+test=apb_reset",
       "+test=tables",
       "+test=mbist",
-      "+test=scan_mode"
+      "+test=scan_reset"
     ],
     "timescale": "1ns/1ps"
   },

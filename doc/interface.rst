@@ -43,12 +43,7 @@ Port           Dir   Width  Clock     Function
 ============== ===== ====== ========= ==========================================================
 
 Inputs are sampled and outputs launched on the rising edge of their clock.
-Everything below holds with ``test_mode`` at 0.
-With ``test_mode`` at 1 every clock gate of the RTL is open and every reset acts
-straight from its pin, for scan; the register gates inferred in synthesis open
-with ``scan_en``.
-Register and table access still work, but filtering and the reset rules are not
-defined.
+Everything below holds with ``test_mode`` at 0, apart from the section Test mode.
 ``out_*`` come straight from registers at the east edge, and ``in_*`` go
 straight into registers at the west edge.
 ``tdo`` is launched by a register on the rising edge of ``tck``; IEEE 1149.1
@@ -213,3 +208,39 @@ be written 0 and then 1 to start another.
 of the register being shifted, and 0 in other states.
 A tester that samples ``tdo`` before each rising edge therefore sees what a
 standard TAP gives at that edge.
+
+
+Test mode
+---------
+
+With ``test_mode`` at 1 every clock gate of the RTL is open and every reset acts
+straight from its pin, for scan; the register gates inferred in synthesis open
+with ``scan_en``.
+Register and table access work as with ``test_mode`` at 0, apart from the pixel
+reset rules below.
+Filtering is not defined, because the clock gates double as load enables.
+
+In this mode a pixel reset, held or pulsed, bypasses both of its reset
+synchronizers.
+``rst_pix_n`` clears and releases the ``clk_pix`` registers directly, and the
+``pclk`` side sees it only through the two-stage synchronizer behind
+STATUS.PIXEL_RESET, which samples the pin.
+
+================================================ ==============================================================
+Case                                             Outcome
+================================================ ==============================================================
+``rst_pix_n`` low                                the pixel domain stays in reset with ``scan_en`` at 0 or 1 and
+                                                 whatever the clocks do, and ``out_valid``, ``out_sof``,
+                                                 ``out_eol`` and ``out_pixel`` are 0
+table access after ``rst_pix_n`` rises           ``pslverr``, no effect, for a setup phase sampled at the first
+                                                 or second ``pclk`` edge after the rise; from the third edge on
+                                                 the pixel reset no longer refuses it
+pulse sampled by a ``pclk`` edge, access waiting ``pslverr`` unless the ``pclk`` side has seen the acknowledge
+                                                 first
+pulse between two ``pclk`` edges, access waiting not seen in ``pclk``; the pixel domain takes the standing
+                                                 request again after the pulse and the access is performed,
+                                                 with read data as undefined as the tables after any pixel
+                                                 reset
+shift with all three resets held low             the block is as after power-up once ``scan_en`` is back at 0
+                                                 and ``rst_pix_n``, ``presetn`` and ``trst_n`` are released
+================================================ ==============================================================

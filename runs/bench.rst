@@ -79,3 +79,43 @@ access are defined in that mode; the reset-race check was taken out of that run
 as outside the specification.
 In ``func`` the same reset is seen by the ``pclk`` side, and ``pix_reset``
 checks that outcome.
+
+The interface now defines a pixel reset in test mode (section Test mode), and
+the ``scan_reset`` run checks it with ``test_mode`` at 1.
+The bench may have twelve runs at most, so ``scan_reset`` takes the place of
+``scan_mode`` and begins with its table accesses.
+It checks that a table write sampled at the second ``pclk`` edge after
+``rst_pix_n`` rises ends with ``pslverr`` and one sampled at the third is
+performed.
+A waiting table read is then hit at six points of its wait, which find the
+bridge idle, checking the request, accessing the macro and holding its
+acknowledge: a 2 ns pulse between two ``pclk`` edges leaves the read performed,
+and a 25 ns pulse across one edge ends it with ``pslverr``.
+Last, 24 ``pclk`` cycles with ``scan_en`` at 1 and all three resets held must
+keep ``out_*`` at 0 and leave the block as after power-up.
+``scan_en`` has no function in the RTL, so the shift part has an effect on the
+netlists only, where it drives the scan multiplexers (routed netlist) and the
+inferred gates' test enables (synthesized netlist).
+
+Each part failed once on a spoiled copy of the RTL, kept under ``build/``:
+
+======================================================= ================================================
+Spoiled copy                                            ``scan_reset``
+======================================================= ================================================
+``pclk`` side's reset synchronizer kept in test mode    two writes at the third edge and five of the six
+                                                        reads under a 2 ns pulse end with ``pslverr``
+``pclk`` side's two-stage synchronizer cut to one stage the write at the second edge is performed
+output register whose reset yields to ``scan_en``       unexpected output pixels during the shift
+======================================================= ================================================
+
+On the first copy the earlier refusals shift the timing, and at the last of the
+six points the acknowledge had already reached the ``pclk`` side's synchronizer,
+so that point passed there.
+On the frozen RTL all twelve runs pass (``--only lock,design,bench``, folder
+``bench_reset``).
+``--only gatesim`` (folder ``gatesim_reset``) passed ``scan_reset`` and the other
+eleven runs from all four starts on the synthesized netlist and the routed
+database then in ``build/flow`` (``1_synth.v`` ``a8f83955``, ``final.odb``
+``85d45146``), which are not those of the first pass.
+In the mutant check ``scan_reset`` catches the mutants that ``scan_mode``
+caught, and none of the survivors (record Mutant count from run to run).

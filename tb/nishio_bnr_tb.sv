@@ -258,6 +258,7 @@ module nishio_bnr_tb;
   bit          pix_reset_level = 1'b1;
   bit          apb_reset_level = 1'b1;
   bit          tap_reset_level = 1'b1;
+  bit          scan_enable_level = 1'b0;
   bit          pix_next_set = 1'b0;
   bit          pix_next_valid = 1'b0;
   bit          pix_next_sof = 1'b0;
@@ -1932,7 +1933,7 @@ module nishio_bnr_tb;
 
     // test_mode held high from power-up: every clock gate is open and every reset bypasses its synchronizer.
     // only register and table access are defined in this mode, since the gates double as load enables
-    task automatic test_scan_mode();
+    task automatic scan_table_access();
       for (int k = 0; k < lanes; k++) begin
         table_write_ok(k, 3 * k, {random32(), random32()});
         table_write_ok(k, 511 - k, {random32(), random32()});
@@ -1941,6 +1942,113 @@ module nishio_bnr_tb;
         table_check(k, 3 * k);
         table_check(k, 511 - k);
       end
+    endtask
+
+    // released 1 ns after a clk_pix falling edge, well clear of the rising edges of both clocks
+    task automatic write_after_release(input int bank, input int word, input int setup_edge, input bit refused);
+      bit [63:0] word_data;
+      bit [31:0] read_data;
+      bit        error;
+      int        waits;
+      bit        aborted;
+
+      word_data = {random32(), random32()};
+      assert_pixel_reset(0);
+      prepare_table_write(bank, word, word_data);
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b1, "PIXEL_RESET");
+      @(posedge pclk);
+      @(negedge clk_pix);
+      #1.0;
+      pix_reset_level = 1'b1;
+
+      // the master drives the setup phase after the next pclk edge, so it is sampled one edge later
+      repeat (setup_edge - 2)
+        @(posedge pclk);
+      apb_transfer(1'b1, ADDR_TABLE_CMD, 32'h1, read_data, error, waits, aborted);
+      check_table_outcome($sformatf("write sampled at pclk edge %0d after rst_pix_n rose", setup_edge),
+                          refused ? EXPECT_REFUSED : EXPECT_DONE, error, waits, aborted);
+      if (refused && waits != 0)
+        fail($sformatf("refused table write took %0d wait states", waits));
+      if (!aborted && !error) begin
+        table_mirror[bank][word] = word_data;
+        table_known[bank][word] = 1'b1;
+      end
+    endtask
+
+    // each pulse starts 0.5 ns after a clk_pix falling edge and at least 3 ns past a pclk edge, so a 2 ns pulse
+    // falls between two pclk edges and a 25 ns pulse spans one
+    task automatic read_meets_pulse(input int bank, input int word, input real delay, input real width,
+                                    input bit refused);
+      bit [63:0] data;
+      bit        performed;
+
+      set_table_address(bank, word);
+      fork
+        table_read(bank, word, refused ? EXPECT_REFUSED : EXPECT_DONE, data, performed);
+        begin
+          wait (psel === 1'b1 && penable === 1'b1 && paddr == 16'(ADDR_TABLE_CMD));
+          #(delay);
+          @(negedge clk_pix);
+          #0.5;
+          if (pready !== 1'b0 || penable !== 1'b1)
+            fail($sformatf("bench: the read had ended %0.1f ns after its access phase began", delay));
+          pulse_pixel_reset(width);
+        end
+      join
+    endtask
+
+    // rst_pix_n in test mode: released with no synchronizer, a pulse that no pclk edge samples, and a shift
+    // with the reset held
+    task automatic test_scan_reset();
+      real delays[$] = '{3.0, 23.0, 43.0, 63.0, 83.0, 103.0};
+
+      scan_table_access();
+
+      // the pclk side refuses table access for two edges after the release
+      write_after_release(0, 20, 2, 1'b1);
+      write_after_release(0, 21, 3, 1'b0);
+      write_after_release(lanes - 1, 22, 3, 1'b0);
+      poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      table_check(0, 21);
+      table_check(lanes - 1, 22);
+
+      // a pulse between two pclk edges is not seen there, and the waiting read is taken again
+      foreach (delays[i]) begin
+        table_write_ok(1, 30 + i, {random32(), random32()});
+        read_meets_pulse(1, 30 + i, delays[i], 2.0, 1'b0);
+        poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      end
+      foreach (delays[i]) begin
+        table_write_ok(2, 40 + i, {random32(), random32()});
+        read_meets_pulse(2, 40 + i, delays[i], 25.0, 1'b1);
+        poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+        poll_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+      end
+      table_write_ok(2, 40, {random32(), random32()});
+      table_check(2, 40);
+
+      // shift with every reset held: the outputs stay at their reset values, and the block starts again as
+      // from power-up once the resets are released
+      assert_pixel_reset(0);
+      apb_reset_level = 1'b0;
+      tap_reset_level = 1'b0;
+      repeat (2)
+        @(posedge pclk);
+      scan_enable_level = 1'b1;
+      repeat (24)
+        @(posedge pclk);
+      scan_enable_level = 1'b0;
+      repeat (2)
+        @(posedge pclk);
+      bring_up();
+      check_registers(reset_settings());
+      reg_check(ADDR_CTRL, 32'h0);
+      reg_check(ADDR_TABLE_ADDR, 32'h0);
+      reg_check(ADDR_TABLE_WDATA0, 32'h0);
+      reg_check(ADDR_TABLE_WDATA1, 32'h0);
+      reg_check(ADDR_TABLE_RDATA0, 32'h0);
+      reg_check(ADDR_TABLE_RDATA1, 32'h0);
+      scan_table_access();
     endtask
 
     // tap instructions and MBIST
@@ -2242,6 +2350,13 @@ module nishio_bnr_tb;
     end
   end
 
+  initial begin : scan_enable_driver
+    forever begin
+      wait (scan_en !== scan_enable_level);
+      scan_en = scan_enable_level;
+    end
+  end
+
   // pixel pins, idle unless the bench posted a pixel for this cycle, and the outputs checked
   // just before the next edge
   initial begin : pixel_port
@@ -2361,22 +2476,22 @@ module nishio_bnr_tb;
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h85EB_CA6B);
     if (random_state == 0)
       random_state = 32'h1;
-    if (test_name == "scan_mode")
+    if (test_name == "scan_reset")
       test_mode = 1'b1;
     b.bring_up();
     case (test_name)
-      "workload":  b.test_workload();
-      "quarter":   b.test_quarter();
-      "idle":      b.test_idle();
-      "random":    b.test_random();
-      "border":    b.test_border();
-      "blanking":  b.test_blanking();
-      "pix_reset": b.test_pixel_reset();
-      "apb_reset": b.test_apb_reset();
-      "tables":    b.test_tables();
-      "mbist":     b.test_mbist();
-      "scan_mode": b.test_scan_mode();
-      default:     b.fail($sformatf("unknown test %s", test_name));
+      "workload":   b.test_workload();
+      "quarter":    b.test_quarter();
+      "idle":       b.test_idle();
+      "random":     b.test_random();
+      "border":     b.test_border();
+      "blanking":   b.test_blanking();
+      "pix_reset":  b.test_pixel_reset();
+      "apb_reset":  b.test_apb_reset();
+      "tables":     b.test_tables();
+      "mbist":      b.test_mbist();
+      "scan_reset": b.test_scan_reset();
+      default:      b.fail($sformatf("unknown test %s", test_name));
     endcase
     b.finish_run();
   end
