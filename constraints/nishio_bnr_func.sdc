@@ -84,9 +84,10 @@ foreach clock {clk_pix pclk tck} {
 set held_into_pixel [get_cells {u_control.u_shadow.set_*_reg u_control.u_table_bridge.tbl_*_reg}]
 # Settings and table words cross into clk_pix as held data, stable from before the synchronized request that
 # qualifies them until after their use, so they are bounded like a synchronizer input.
-set_max_delay 8.4 -ignore_clock_latency -from [get_clocks pclk] -to $held_into_pixel
+set held_data_pins [get_pins -of_objects $held_into_pixel -filter "name == D"]
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks pclk] -to $held_data_pins
 # no hold check on held data, which the request qualifies
-set_false_path -hold -from [get_clocks pclk] -to $held_into_pixel
+set_false_path -hold -from [get_clocks pclk] -to $held_data_pins
 
 set held_into_apb [get_cells {u_control.u_table_bridge.table_rdata*_reg u_control.u_table_bridge.table_refused_reg}]
 # Table read data and the refusal flag are held until the synchronized acknowledge has been used in pclk.

@@ -45,6 +45,10 @@ set_input_delay {*}$pixel -max 20.0 [get_ports scan_en]
 set_input_delay {*}$pixel -min 0.0 [get_ports scan_en]
 set_input_delay {*}$apb -max 20.0 [get_ports scan_en] -add_delay
 set_input_delay {*}$apb -min 0.0 [get_ports scan_en] -add_delay
+# Each of these delays is the tester's timing of scan_en against one shift clock, so it holds for that clock's flops
+# only; a check of one clock's delay at the other clock's flops would compare two unrelated tester edges.
+set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_pix]
+set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks pclk]
 
 # pixel stream
 set_input_delay {*}$pixel -max 20.0 [get_ports in_*]
@@ -74,11 +78,13 @@ set_max_delay 8.4 -ignore_clock_latency -to $first_stages
 set_false_path -hold -to $first_stages
 
 set held_into_pixel [get_cells {u_control.u_shadow.set_*_reg u_control.u_table_bridge.tbl_*_reg}]
-# Settings and table words cross into clk_pix as held data, stable from before the synchronized request that
-# qualifies them until after their use, so they are bounded like a synchronizer input.
-set_max_delay 8.4 -ignore_clock_latency -from [get_clocks pclk] -to $held_into_pixel
+# Settings and table words cross into clk_pix as held data at the registers' data inputs, stable from before the
+# synchronized request that qualifies them until after their use, so they are bounded like a synchronizer input.
+# Their scan inputs and scan enables shift on clk_pix and stay timed.
+set held_data_pins [get_pins -of_objects $held_into_pixel -filter "name == D"]
+set_max_delay 8.4 -ignore_clock_latency -from [get_clocks pclk] -to $held_data_pins
 # no hold check on held data, which the request qualifies
-set_false_path -hold -from [get_clocks pclk] -to $held_into_pixel
+set_false_path -hold -from [get_clocks pclk] -to $held_data_pins
 
 set held_into_apb [get_cells {u_control.u_table_bridge.table_rdata*_reg u_control.u_table_bridge.table_refused_reg}]
 # Table read data and the refusal flag are held until the synchronized acknowledge has been used in pclk.
@@ -92,11 +98,7 @@ set_max_delay 8.4 -ignore_clock_latency -from $held_into_tap -to [get_clocks tck
 # no hold check on held data, which the done flag qualifies
 set_false_path -hold -from $held_into_tap -to [get_clocks tck]
 
-# resets: with the reset synchronizers bypassed the tester drives each reset straight to its flops, in step with
-# the shift clocks, and a reset of one domain also reaches the other's synchronizers
-set_input_delay {*}$pixel -max 20.0 [get_ports {rst_pix_n presetn}]
-set_input_delay {*}$pixel -min 0.0 [get_ports {rst_pix_n presetn}]
-set_input_delay {*}$apb -max 20.0 [get_ports {rst_pix_n presetn}] -add_delay
-set_input_delay {*}$apb -min 0.0 [get_ports {rst_pix_n presetn}] -add_delay
-set_input_delay {*}$tap -max 25.0 [get_ports trst_n]
-set_input_delay {*}$tap -min 0.0 [get_ports trst_n]
+# resets: the tester holds the two functional resets inactive and the TAP in reset from the first shift to the
+# last capture, and asserts a reset only with both shift clocks stopped, so no reset path is timed in this mode
+set_case_analysis 1 [get_ports {rst_pix_n presetn}]
+set_case_analysis 0 [get_ports trst_n]

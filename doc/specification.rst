@@ -382,6 +382,8 @@ The inferred register gates are ``sg13g2_slgcp_1`` cells too, but with ``scan_en
 on their test enable, since their enable is the register's own load enable:
 they open for scan shift and otherwise keep the register's function, also with
 ``test_mode`` at 1.
+The TAP is not scanned, so the register gates inferred in it have their test
+enable tied low.
 
 
 Table access
@@ -436,13 +438,26 @@ and none ends on a synchronizer's first stage.
 in the RTL, with ``scan_out`` tied low there; the chains are stitched in the
 flow.
 
+Scan test runs with ``test_mode`` at 1 throughout.
+From the first shift to the last capture of a pattern set the tester holds
+``rst_pix_n`` and ``presetn`` high and ``trst_n`` low, so the TAP stays in
+Test-Logic-Reset and the scanned flops see no reset.
+A reset is asserted in scan test only with ``clk_pix`` and ``pclk`` stopped, so
+no reset path is timed in the ``shift`` mode.
+``scan_en`` is timed in that mode as an input of both shift clocks at 25 MHz.
+
 
 Physical outline
 ----------------
 
 The outline was derived at RTL freeze from the synthesized area of the frozen
-RTL (``flow/floorplan.tcl``, which still reports the outline that the present
-netlist would give) and is fixed in ``flow/config.tcl``:
+RTL and is fixed in ``flow/config.tcl``; ``flow/floorplan.tcl`` adopts it and
+still reports the outline that the present netlist would give.
+The die is the block boundary seen by chip integration, so the die itself is a
+2:1 rectangle with its long side east-west, exact to within one row.
+Its height is the smallest whole number of rows, with the margins, for which
+the core left inside a die twice as wide holds the cells, their scan twins and
+the macros at no more than 53%.
 
 ================================ =====================================
 Item                             Value
@@ -450,12 +465,12 @@ Item                             Value
 standard cells (synthesized)     629,018 um2
 scan flops over plain flops      78,919 um2
 macros (12)                      1,801,229 um2
-utilization of the core          53.0% (cells, scan twins and macros)
-core                             3,070.08 x 1,542.24 um (2:1, long side
-                                 east-west, whole sites and rows)
-die                              3,150.72 x 1,625.40 um (40.32 um
-                                 margin east and west, 41.58 um north
-                                 and south)
+utilization of the core          52.8% (cells, scan twins and macros)
+core                             3,124.80 x 1,519.56 um (6,510 sites,
+                                 402 rows)
+die                              3,205.44 x 1,602.72 um, 2:1, 5.137 mm2
+                                 (40.32 um margin east and west, 41.58
+                                 um north and south)
 ================================ =====================================
 
 The macros stand in four rows of three, the outer rows on the core's north and

@@ -17,9 +17,13 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 
-# outline and utilization, cells and macros over the core
-set aspect [expr {$core_height / $core_width}]
-if {abs($aspect - $aspect_ratio) > 0.01} { miss [format "core aspect %.3f, not %.2f" $aspect $aspect_ratio] }
+# outline: a 2:1 die, long side east-west, within one row; utilization of cells and macros over the core
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+puts [format "die %.2f x %.2f um, %.0f um2" $die_width $die_height [expr {$die_width * $die_height}]]
+if {abs($die_height - $die_width * $die_aspect_ratio) > $row_height} {
+  miss [format "die %.2f x %.2f um is not %g:1 within one row" $die_width $die_height [expr {1 / $die_aspect_ratio}]]
+}
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[block] getInsts] {

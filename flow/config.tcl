@@ -22,13 +22,13 @@ set sdc_shift constraints/nishio_bnr_shift.sdc
 # floorplan
 set utilization 0.53
 set utilization_growth 0.05
-set aspect_ratio 0.5
+set die_aspect_ratio 0.5
 set die_margin 40.0
-# The outline fixed at RTL freeze: a 2:1 core at 53% utilization of the frozen RTL's synthesized cells, their scan
-# twins and the macros, in whole sites and rows, with the die margin on every side. The floorplan adopts it, and
-# still reports the outline that the present netlist would give.
-set core_size {3070.08 1542.24}
-set die_size {3150.72 1625.40}
+# The outline fixed at RTL freeze: a 2:1 die, long side east-west, over a core that holds the frozen RTL's
+# synthesized cells, their scan twins and the macros at 53%, in whole sites and rows, with the die margin on every
+# side. The floorplan adopts it, and still reports the outline that the present netlist would give.
+set core_size {3124.80 1519.56}
+set die_size {3205.44 1602.72}
 
 # macros, four rows of three, measured from the core's west edge
 set macro_west_strip 110.0

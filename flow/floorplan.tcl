@@ -23,10 +23,20 @@ foreach inst [[block] getInsts] {
   set scan_area [expr {$scan_area + [microns [$twin getWidth]] * [microns [$twin getHeight]] - $area}]
 }
 
-# 2:1 core at the target utilization, rounded up to whole sites and rows: the outline that this netlist would give
+# The outline that this netlist would give: a 2:1 die, whose core of whole rows and sites after the margins holds
+# the cells at no more than the target utilization
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set derived_height [expr {ceil(sqrt($core_area * $aspect_ratio) / $row_height) * $row_height}]
-set derived_width [expr {ceil($core_area / $derived_height / $site_width) * $site_width}]
+set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+set rows [expr {int(0.9 * sqrt($core_area * $die_aspect_ratio) / $row_height)}]
+while 1 {
+  set derived_height [expr {$rows * $row_height}]
+  set derived_die_height [expr {$derived_height + 2 * $margin_y}]
+  set derived_width [expr {floor(($derived_die_height / $die_aspect_ratio - 2 * $margin_x) / $site_width + 1e-6) * $site_width}]
+  if {$derived_width * $derived_height >= $core_area} break
+  incr rows
+}
+set derived_die_width [expr {$derived_width + 2 * $margin_x}]
 
 # the outline fixed at RTL freeze
 lassign $core_size core_width core_height
@@ -52,8 +62,10 @@ set summary [join [list \
   [format "scan_area_um2 %.0f" $scan_area] \
   [format "macro_area_um2 %.0f" $macro_area] \
   [format "derived_core_um %.2f %.2f" $derived_width $derived_height] \
+  [format "derived_die_um %.2f %.2f" $derived_die_width $derived_die_height] \
   [format "core_um %.2f %.2f" $core_width $core_height] \
   [format "die_um %.2f %.2f" $die_width $die_height] \
+  [format "die_area_um2 %.0f" [expr {$die_width * $die_height}]] \
   [format "utilization_pct %.1f" [expr {100 * ($cell_area + $scan_area + $macro_area) / ($core_width * $core_height)}]] \
 ] "\n"]
 puts $summary

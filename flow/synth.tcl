@@ -19,13 +19,15 @@ hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_slgcp_1 t:$macro_master
 
 # scan leaves the test access port out; slang names each module copy after its instance path
-set excluded [open $build_dir/1_synth.scan_exclude w]
+set excluded_paths {}
 foreach module [tee -q -s result.string select -list-mod =A:*] {
   foreach name $scan_exclude_modules {
     set prefix "$name\$$top."
-    if {[string match $prefix* $module]} { puts $excluded [string range $module [string length $prefix] end] }
+    if {[string match $prefix* $module]} { lappend excluded_paths [string range $module [string length $prefix] end] }
   }
 }
+set excluded [open $build_dir/1_synth.scan_exclude w]
+puts $excluded [join $excluded_paths "\n"]
 close $excluded
 
 # parallel-prefix carries for the accumulators and the multipliers' final adders
@@ -34,12 +36,19 @@ synth -top $top -extra-map +/choices/kogge-stone.v -run fine:check
 
 # Register clock gates. Their enable is the register's load enable, so their test enable is scan_en: open for
 # shift, and in capture and in test mode they keep the register's function. On test_mode they would load every
-# gated register on every edge in test mode, where register and table access must still work.
+# gated register on every edge in test mode, where register and table access must still work. The test access
+# port is not scanned, so its gates take no test enable at all.
 setattr -set rtl_gate 1 t:sg13g2_slgcp_1
 clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 4
 yosys cd $top
+set unscanned_gates {}
+foreach path $excluded_paths {
+  lappend unscanned_gates {*}[tee -q -s result.string select -list w:$path.* %ci:+\[Q\] %ci:+\[C\] %ci:+\[GCLK\] \
+    t:sg13g2_slgcp_1 %i]
+}
 foreach cell [tee -q -s result.string select -list t:sg13g2_slgcp_1 a:rtl_gate %d] {
-  connect -port [lindex [split $cell /] end] SCE scan_en
+  set test_enable [expr {$cell in $unscanned_gates ? "1'b0" : "scan_en"}]
+  connect -port [lindex [split $cell /] end] SCE $test_enable
 }
 yosys cd
 setattr -unset rtl_gate t:sg13g2_slgcp_1

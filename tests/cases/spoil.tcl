@@ -23,6 +23,11 @@ switch $::env(FAULT) {
     # the array supply of one macro left off the grid
     [$first findITerm VDDARRAY!] disconnect
   }
+  die_square {
+    # the die drawn taller than 2:1 by two rows
+    set die [[block] getDieArea]
+    [block] setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMax] + 2 * [dbu $row_height]}]]
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
