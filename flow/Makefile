@@ -24,9 +24,8 @@ PDN_IN := $(BUILD)/5_scan.odb $(call source,flow/pdn.tcl) $(SHARED)
 GPL_IN := $(BUILD)/6_pdn.odb $(call source,flow/global_place.tcl flow/stitch.tcl) $(SDC) $(SHARED)
 DPL_IN := $(BUILD)/7_gpl.odb $(call source,flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(SHARED)
 
-# The routed database that the final stage takes, the last ECO when there is one. The ECO stage is not in use:
-# its incremental global route ended in congestion on the routed database (GRT-0116).
-FINAL_SOURCE := 11_drt
+# the routed database that the final stage takes, the last ECO when there is one
+FINAL_SOURCE := 12_eco
 REPORTS := $(call source,flow/report_timing.tcl flow/report_clocks.tcl)
 CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl) $(REPORTS) $(SDC) $(SHARED)
 GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl) $(REPORTS) $(SDC) $(SHARED)
@@ -35,6 +34,7 @@ ECO_IN := $(BUILD)/11_drt.odb $(call source,flow/eco.tcl) $(REPORTS) $(SDC) $(SH
 FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
 GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
 VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC) $(SHARED)
+VIEW_FILES := $(addprefix $(BUILD)/views/$(TOP),.lef .v _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 PICTURE_IN := $(BUILD)/final.odb $(call source,flow/picture.py)
 
 .PHONY: all synth floorplan macros pins scan pdn gpl dpl cts grt drt eco final gds views picture check check-floorplan check-flow check-bad ci congestion early clean FORCE
@@ -54,7 +54,7 @@ drt: $(BUILD)/11_drt.odb
 eco: $(BUILD)/12_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
-views: $(BUILD)/views/$(TOP).lef
+views: $(BUILD)/final.gds $(VIEW_FILES)
 picture: $(BUILD)/layout.png
 
 # A stage's stamp holds the checksums of its inputs and is rewritten only when they change, so make reruns a
@@ -104,15 +104,32 @@ $(BUILD)/final.odb: export FINAL_SOURCE := $(FINAL_SOURCE)
 $(BUILD)/final.gds: $(BUILD)/gds.sum
 	cd $(ROOT) && $(PYTHON_EXE) flow/gds.py $(TOP) $(BUILD)/final.def $@ > $(BUILD)/final.gds.log
 
-# Hand-off views: abstract, netlist and constraints in one session, then timing models and parasitics in one
-# session a corner, so that neither model takes the other corner's delays. The models read the constraints
-# without the driving cell, which would otherwise add its delay to every arc.
-$(BUILD)/views/$(TOP).lef: $(BUILD)/views.sum
+# Hand-off views beside the GDS: abstract, netlist and the constraints of each mode, one session a mode, then
+# timing models and parasitics in one session a corner, so that neither model takes the other corner's delays.
+# The models read the constraints without the driving cell, which would otherwise add its delay to every arc.
+$(VIEW_FILES) &: $(BUILD)/views.sum
 	mkdir -p $(BUILD)/views
 	sed '/^set_driving_cell/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/views/model.sdc
-	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/views/views.log flow/views.tcl
+	cd $(ROOT) && for mode in func shift; do \
+	  VIEW_MODE=$$mode $(OPENROAD) -log $(BUILD)/views/$$mode.log flow/views.tcl || exit 1; done
 	cd $(ROOT) && for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/views/$$corner.log flow/timing_model.tcl || exit 1; done
+
+# the timing models against flat timing of the routed database with its parasitics, one session a corner and side
+.PHONY: check-views check-views-bad
+check-views: $(BUILD)/views/flat_slow.timing $(BUILD)/views/flat_fast.timing
+	cd $(ROOT) && for corner in slow fast; do \
+	  CHECK_CORNER=$$corner CHECK_SIDE=model $(OPENROAD) -log $(BUILD)/views/check_$$corner.log flow/check_models.tcl \
+	  || exit 1; done
+
+$(BUILD)/views/flat_%.timing: $(VIEW_FILES) $(ROOT)/flow/check_models.tcl
+	cd $(ROOT) && CHECK_CORNER=$* CHECK_SIDE=flat $(OPENROAD) -log $(BUILD)/views/flat_$*.log flow/check_models.tcl
+
+check-views-bad: $(BUILD)/views/flat_slow.timing
+	@mkdir -p $(BUILD)/bad && cd $(ROOT) && SOURCE_LIB=$(BUILD)/views/$(TOP)_slow.lib SPOILED_LIB=$(BUILD)/bad/model_hold.lib \
+	  $(OPENROAD) tests/cases/spoil_model.tcl > $(BUILD)/bad/model_hold.spoil.log
+	@$(call expect_miss,model_hold,CHECK_CORNER=slow CHECK_SIDE=model CHECK_LIB=$(BUILD)/bad/model_hold.lib \
+	  $(OPENROAD) flow/check_models.tcl,in_valid clk_pix hold is)
 
 $(BUILD)/layout.png: $(BUILD)/picture.sum
 	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(TOP) $(BUILD)/final.def $@
@@ -134,6 +151,8 @@ spoil = cd $(ROOT) && mkdir -p $(BUILD)/bad && FAULT=$(1) SOURCE_DB=$(2) $(OPENR
 check-bad: $(BUILD)/8_dpl.odb
 	@$(call spoil,macro_r180,$(BUILD)/8_dpl.odb)
 	@$(call expect_miss,macro_r180,CHECK_DB=$(BUILD)/bad/macro_r180.odb $(OPENROAD) flow/check_floorplan.tcl,is R180)
+	@$(call spoil,die_square,$(BUILD)/8_dpl.odb)
+	@$(call expect_miss,die_square,CHECK_DB=$(BUILD)/bad/die_square.odb $(OPENROAD) flow/check_floorplan.tcl,is not 2:1)
 	@$(call spoil,macro_overlap,$(BUILD)/8_dpl.odb)
 	@$(call expect_miss,macro_overlap,CHECK_DB=$(BUILD)/bad/macro_overlap.odb $(OPENROAD) flow/check_flow.tcl,overlaps)
 	@$(call spoil,supply_open,$(BUILD)/8_dpl.odb)
@@ -142,7 +161,7 @@ check-bad: $(BUILD)/8_dpl.odb
 	@$(call expect_miss,unmatched,CHECK_SDC=$(BUILD)/bad/unmatched.sdc $(OPENROAD) flow/check_flow.tcl,not found)
 	sed '/set_output_delay .*pixel.* out_/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/unconstrained.sdc
 	@$(call expect_miss,unconstrained,CHECK_SDC=$(BUILD)/bad/unconstrained.sdc $(OPENROAD) flow/check_flow.tcl,unconstrained)
-	sed '/^set_max_delay .* -to $$held_into_pixel/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/unbounded.sdc
+	sed '/^set_max_delay .* -to $$held_data_pins/d' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/unbounded.sdc
 	@$(call expect_miss,unbounded,CHECK_SDC=$(BUILD)/bad/unbounded.sdc $(OPENROAD) flow/check_flow.tcl,not bounded)
 	sed 's/clk_pix clk_pix pclk}/clk_pix clk_pix clk_pix}/' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/chain_clock.sdc
 	@$(call expect_miss,chain_clock,CHECK_SDC=$(BUILD)/bad/chain_clock.sdc $(OPENROAD) flow/check_flow.tcl,shifts on pclk)

@@ -73,8 +73,9 @@ proc hang {net sinks master name} {
 }
 
 # The macros' read takes most of the cycle, so a macro that has a clock gate of its own gets its clock pin
-# straight from the gate's output, ahead of the delay buffers and the branch that the tree builder gave it.
-# Macros that share a gate lie far apart and keep their branches.
+# straight from the gate's output, ahead of the delay buffers and the branch that the tree builder gave it,
+# through a strong buffer beside the gate, since the gate itself comes in one weak size. Macros that share a gate
+# lie far apart and keep their branches.
 proc tap_macros_early {} {
   set gate_nets [dict create]
   foreach macro [macro_insts] {
@@ -88,6 +89,8 @@ proc tap_macros_early {} {
     if {[$clock_pin getNet] eq $gate_net} continue
     $clock_pin disconnect
     $clock_pin connect $gate_net
+    hang $gate_net [list $clock_pin] sg13g2_buf_16 macro_clkbuf_$moved
+    [[block] findInst macro_clkbuf_$moved] setLocation {*}[[[$gate_net getFirstOutput] getInst] getLocation]
     incr moved
   }
   return $moved
@@ -257,4 +260,153 @@ proc balance_register_branches {clock quantile tolerance step passes} {
     if {!$moved} break
   }
   return $inserted
+}
+
+# Clock nets that cross a macro row or reach far. The tree builder keeps its buffers off the macros, so a buffer
+# meant for sinks beyond a row lands on the near side, and its net then crosses the row or runs round it; and a
+# leaf of a few sinks can span a millimetre. Each group of sinks beyond a row, or farther than the reach from their
+# driver, gets a buffer of its own among them, driven by one wire, whose driver is made the strongest buffer.
+proc macro_row_spans {} {
+  global macro_halo
+  set spans {}
+  set x_low ""
+  foreach macro [macro_insts] {
+    set box [$macro getBBox]
+    set low [expr {[$box yMin] - [dbu $macro_halo]}]
+    set high [expr {[$box yMax] + [dbu $macro_halo]}]
+    if {$x_low eq "" || [$box xMin] < $x_low} { set x_low [$box xMin] }
+    if {$x_low eq "" || ![info exists x_high] || [$box xMax] > $x_high} { set x_high [$box xMax] }
+    set merged 0
+    for {set i 0} {$i < [llength $spans]} {incr i} {
+      lassign [lindex $spans $i] span_low span_high
+      if {$low <= $span_high && $high >= $span_low} {
+        lset spans $i [list [expr {min($low, $span_low)}] [expr {max($high, $span_high)}]]
+        set merged 1
+        break
+      }
+    }
+    if {!$merged} { lappend spans [list $low $high] }
+  }
+  return [list $x_low $x_high $spans]
+}
+
+# the region between macro rows that holds a point, or free east and west of the macro columns
+proc macro_side {rows x y} {
+  lassign $rows x_low x_high spans
+  if {$x < $x_low || $x > $x_high} { return free }
+  set side 0
+  foreach span $spans {
+    lassign $span low high
+    if {$y >= ($low + $high) / 2} { incr side }
+  }
+  return $side
+}
+
+proc point_of {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+  return [list $x $y]
+}
+
+proc clock_nets {} {
+  set nets [dict create]
+  foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    foreach name {CLK A_CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      foreach step [clock_path $iterm 1] { dict set nets [lindex $step 0] 1 }
+    }
+  }
+  return [dict keys $nets]
+}
+
+proc split_row_crossings {reach group_size} {
+  set rows [macro_row_spans]
+  set reach [dbu $reach]
+  set group_size [dbu $group_size]
+  set inserted 0
+  foreach net [clock_nets] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [point_of $driver] driver_x driver_y
+    set driver_side [macro_side $rows $driver_x $driver_y]
+    set far [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} continue
+      lassign [point_of $iterm] x y
+      set side [macro_side $rows $x $y]
+      set crossing [expr {$side ne "free" && $driver_side ne "free" && $side != $driver_side}]
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {!$crossing && ($distance <= $reach || [[$iterm getMTerm] getName] eq "A")} continue
+      dict lappend far "$side [expr {$x / $group_size}] [expr {$y / $group_size}]" $iterm
+    }
+    dict for {key sinks} $far {
+      set sink_master [[[lindex $sinks 0] getInst] getMaster]
+      if {[llength $sinks] == 1 && [[[lindex $sinks 0] getMTerm] getName] eq "A" && ![$sink_master isBlock]} continue
+      hang $net $sinks sg13g2_buf_8 row_clkbuf_$inserted
+      set buffer [[block] findInst row_clkbuf_$inserted]
+      set x 0
+      set y 0
+      foreach sink $sinks {
+        lassign [point_of $sink] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+      }
+      $buffer setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
+      incr inserted
+    }
+    set driver_inst [$driver getInst]
+    if {[dict size $far] && [string match sg13g2_buf_* [[$driver_inst getMaster] getName]]} {
+      $driver_inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    }
+  }
+  return $inserted
+}
+
+# The registers that launch a clock gate's enable are clocked as late as the tree's leaves, while the gate itself
+# sits high in the tree, so the enable has what is left of the cycle. Each such register whose enable path misses
+# the given slack gets its clock from the output of its own gate through one buffer, ahead of the delay buffers
+# below, so that it keeps its gating; only where its own inputs have the slack to give, and never on a port
+# path, whose register stays within the port window.
+proc tap_enable_sources {slack_limit} {
+  # paths are read into plain lists first, since a later search frees the paths of an earlier one
+  set worst [dict create]
+  foreach gate [get_cells -quiet -filter "ref_name =~ *lgcp*" *] {
+    foreach path [find_timing_paths -to [get_pins [get_full_name $gate]/GATE] -path_delay max -corner slow \
+        -group_path_count 20 -endpoint_path_count 20 -slack_max $slack_limit] {
+      set start [get_property $path startpoint]
+      if {[get_ports -quiet [get_full_name $start]] ne ""} continue
+      set register [get_cells -of_objects $start]
+      if {[string match *lgcp* [get_property $register ref_name]]} continue
+      set name [get_full_name $register]
+      set slack [get_property $path slack]
+      if {![dict exists $worst $name] || $slack < [dict get $worst $name]} { dict set worst $name $slack }
+    }
+  }
+
+  set port_registers [port_registers {clk_pix pclk tck}]
+  set moves {}
+  dict for {name slack} $worst {
+    if {[dict exists $port_registers $name]} continue
+    set clock_pin [get_pins $name/CLK]
+    set early [lindex [clock_path [sta::sta_to_db_pin $clock_pin]] end]
+    if {[[lindex $early 0] getFirstOutput] eq "NULL"} continue
+    set gain [expr {([get_property $clock_pin arrival_max_rise] - [lindex $early 1]) / 1.05 - 0.25}]
+    set input_slack [get_property [get_pins $name/D] slack_max]
+    if {$gain < 0.1 || $input_slack < $gain + $slack_limit} {
+      puts [format "enable source %s: gain %.3f ns, input slack %.3f ns, left" $name $gain $input_slack]
+      continue
+    }
+    puts [format "enable source %s: clock %.3f ns earlier" $name $gain]
+    lappend moves [list [sta::sta_to_db_pin $clock_pin] [lindex $early 0]]
+  }
+  set moved 0
+  foreach move $moves {
+    lassign $move iterm net
+    hang $net [list $iterm] sg13g2_buf_8 enable_clkbuf_$moved
+    [[block] findInst enable_clkbuf_$moved] setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
+    incr moved
+  }
+  return $moved
 }

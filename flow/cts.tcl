@@ -19,12 +19,15 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts "macro clock pins moved: [tap_macros_early]"
+puts "clock buffers beyond macro rows or reach: [split_row_crossings 250.0 120.0]"
 puts "branch delay buffers: [balance_register_branches clk_pix 0.75 0.15 0.1 3]"
 estimate_parasitics -placement
 set port_tolerance 0.1
 lassign [align_port_registers {clk_pix pclk tck} $port_tolerance 64] bypassed delayed
 puts "port registers: $bypassed delay buffers bypassed, $delayed registers delayed"
 puts "idle tree cells removed: [remove_idle_tree_cells]"
+estimate_parasitics -placement
+puts "enable sources clocked early: [tap_enable_sources 0.2]"
 global_connect
 detailed_placement
 
@@ -36,14 +39,15 @@ report_clock_arrivals $build_dir/9_cts.tree.rpt
 
 # The shift paths of the scan chains get hold repair too: with scan_en free the scan inputs are timed on the
 # functional clocks, whose tree is the same in both modes.
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 
 # setup at the slow corner, with margin for routing; hold at both corners
 set setup_margin 0.2
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 
 global_connect
 detailed_placement

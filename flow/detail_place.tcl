@@ -10,19 +10,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100
 
-# Repair can string rebuffer cells in series on a side path, where they only add delay: remove every one that
-# drives nothing but the next. remove_buffers gets a list only when there is one, because with none it strips
-# every buffer.
-set chained {}
-foreach inst [[block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  set sinks {}
-  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {![$iterm isOutputSignal]} { lappend sinks [[$iterm getInst] getName] }
-  }
-  if {[llength $sinks] == 1 && [string match rebuffer* [lindex $sinks 0]]} { lappend chained [$inst getName] }
-}
-if {[llength $chained]} { remove_buffers {*}$chained }
+remove_rebuffer_chains
 global_connect
 detailed_placement
 optimize_mirroring

@@ -15,6 +15,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 # each cell's master, place and nets before the repair
 set before [dict create]
 foreach inst [[block] getInsts] {
+  if {[string match *fill* [[$inst getMaster] getName]]} continue
   set nets {}
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [[$iterm getNet] getName] }
@@ -22,20 +23,34 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# repair on extracted parasitics, with scan_en free as in the earlier stages
+# repair on the extracted parasitics of the route, with scan_en free as in the earlier stages
 remove_fillers
-# the timer sees extracted parasitics only once they are read back from SPEF; without that it takes wires as
-# having none
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/12_eco.spef
-read_spef $build_dir/12_eco.spef
+write_spef $build_dir/12_eco.before.spef
+read_spef $build_dir/12_eco.before.spef
+report_groups $build_dir/12_eco.before.rpt
+report_hold $build_dir/12_eco.before.rpt
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
+
+# Only new and resized cells move: every cell that kept its master and place is locked while they are legalized,
+# so that the route around it stays.
+set locked {}
+foreach inst [[block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst isFixed]} continue
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 
 # The router keeps the wires of every net whose pins stayed, so the nets of each new, resized, moved or removed
 # cell lose theirs and are routed again.
@@ -62,7 +77,7 @@ foreach net_name [dict keys $touched] {
   incr rerouted
 }
 puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
-global_route -end_incremental
+global_route -end_incremental -congestion_report_file $build_dir/12_eco.congestion.rpt
 
 filler_placement $fill_cells
 global_connect
@@ -70,7 +85,17 @@ check_placement
 # The router's first pass routes the touched nets; the passes after it work on all violations left, so they are
 # capped as in the detailed-route stage.
 set route_args [list -output_drc $build_dir/12_eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 3
+detailed_route {*}$route_args -droute_end_iter 4
+
+# antennas that the new wires made, with fill out around each round
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  detailed_route {*}$route_args -droute_end_iter 4
+}
 check_antennas -report_file $build_dir/12_eco.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 
@@ -84,3 +109,4 @@ read_spef $build_dir/12_eco.spef
 report_groups $build_dir/12_eco.timing.rpt
 report_hold $build_dir/12_eco.timing.rpt
 report_clock_arrivals $build_dir/12_eco.clocks.rpt
+report_gate_groups $build_dir/12_eco.gates.rpt

@@ -45,13 +45,14 @@ foreach inst $read_registers { $inst setPlacementStatus PLACED }
 
 stitch_chains $scan_chain_clocks 40.0 $build_dir/7_gpl.chains
 
-# scan enable, resets and long nets; the case analysis comes off meanwhile, or the repair would pass over
-# scan_en and the test bypasses as constants
-unset_case_analysis [get_ports scan_en]
+# Port buffers, scan enable, resets and long nets. The case analysis comes off meanwhile, or buffering and repair
+# would pass over scan_en and the test bypasses as constants.
+free_scan_enable
 unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 set_case_analysis 0 [get_ports test_mode]
 global_connect
 

@@ -37,9 +37,10 @@ global_route -congestion_iterations 30 -congestion_report_file $build_dir/10_grt
 # timing on the routes, with scan_en free so that the shift paths keep their hold repair
 estimate_parasitics -global_routing
 report_groups $build_dir/10_grt.before_repair.rpt
-unset_case_analysis [get_ports scan_en]
+free_scan_enable
 repair_design
 repair_timing -setup -repair_tns 100
+puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
 detailed_placement
@@ -52,10 +53,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_grt.congestion_antenna.rpt
-set_case_analysis 0 [get_ports scan_en]
+hold_scan_enable
 global_connect
 check_placement
 check_antennas -report_file $build_dir/10_grt.antenna.rpt
@@ -66,3 +68,4 @@ estimate_parasitics -global_routing
 report_groups $build_dir/10_grt.timing.rpt
 report_hold $build_dir/10_grt.timing.rpt
 report_clock_arrivals $build_dir/10_grt.clocks.rpt
+report_gate_groups $build_dir/10_grt.gates.rpt

@@ -53,3 +53,37 @@ proc macro_insts {} {
 
 proc microns {value} { return [expr {$value / double([[block] getDbUnitsPerMicron])}] }
 proc dbu {value} { return [expr {round($value * [[block] getDbUnitsPerMicron])}] }
+
+# Scan enable is free while the flow repairs, and held like a scan input of both shifted clocks, so that its paths
+# to the scan enables get the hold repair that shift mode needs. Each clock's delay applies to its own flops, as in
+# the shift constraints. Setup is left to shift mode's 40 ns, since the functional period would only stall the
+# repair on these paths. The functional constraints hold scan_en at 0.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  foreach clock {clk_pix pclk} {
+    set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_en] -add_delay
+  }
+  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_pix]
+  set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks pclk]
+}
+
+proc hold_scan_enable {} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Repair can string rebuffer cells in series on a side path, where they only add delay: remove every one that
+# drives nothing but the next. remove_buffers gets a list only when there is one, because with none it strips
+# every buffer, the clock tree too.
+proc remove_rebuffer_chains {} {
+  set chained {}
+  foreach inst [[block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set sinks {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {![$iterm isOutputSignal]} { lappend sinks [[$iterm getInst] getName] }
+    }
+    if {[llength $sinks] == 1 && [string match rebuffer* [lindex $sinks 0]]} { lappend chained [$inst getName] }
+  }
+  if {[llength $chained]} { remove_buffers {*}$chained }
+  return [llength $chained]
+}

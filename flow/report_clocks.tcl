@@ -86,3 +86,87 @@ proc port_registers {clocks} {
   }
   return $registers
 }
+
+# Insertion delay, spread and slew of the registers below each clock gate or clock port, and each macro's clock
+# pin against the registers that take its read data. Arrivals are late ones at the slow corner over the 5% derate.
+proc report_gate_groups {file_name} {
+  global macro_master
+  set groups [dict create]
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "name == CLK"] {
+    set inst [get_cells -of_objects $pin]
+    if {[string match *lgcp* [get_property $inst ref_name]]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set group ""
+    while {$group eq ""} {
+      set net [$iterm getNet]
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set group [[lindex [$net getBTerms] 0] getName]
+      } elseif {[string match *lgcp* [[[$driver getInst] getMaster] getName]]} {
+        set group [[$driver getInst] getName]
+      } else {
+        set iterm [[$driver getInst] findITerm A]
+      }
+    }
+    dict lappend groups $group [list [expr {[get_property $pin arrival_max_rise] / 1.05}] \
+      [get_property $pin slew_max_rise]]
+  }
+
+  set out [open $file_name w]
+  puts $out [format "%-44s %6s %8s %8s %8s %8s %8s" "gate or port" sinks min mean max spread slew]
+  foreach group [lsort [dict keys $groups]] {
+    set arrivals [lmap entry [dict get $groups $group] { lindex $entry 0 }]
+    set slews [lmap entry [dict get $groups $group] { lindex $entry 1 }]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts $out [format "%-44s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $group [llength $arrivals] $low \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] $high [expr {$high - $low}] \
+      [tcl::mathfunc::max {*}$slews]]
+  }
+
+  puts $out ""
+  puts $out [format "%-58s %8s %8s %8s %6s" macro A_CLK slew readers offset]
+  foreach macro [get_cells -filter "ref_name == $macro_master" *] {
+    set clock_pin [get_pins [get_full_name $macro]/A_CLK]
+    set arrival [expr {[get_property $clock_pin arrival_max_rise] / 1.05}]
+    set readers {}
+    foreach reader [read_registers [sta::sta_to_db_inst $macro]] {
+      set reader_pin [get_pins "[$reader getName]/CLK"]
+      lappend readers [expr {[get_property $reader_pin arrival_max_rise] / 1.05}]
+    }
+    set mean [expr {[llength $readers] ? [tcl::mathop::+ {*}$readers] / [llength $readers] : 0.0}]
+    puts $out [format "%-58s %8.3f %8.3f %8.3f %6.3f" [get_full_name $macro] $arrival \
+      [get_property $clock_pin slew_max_rise] $mean [expr {$arrival - $mean}]]
+  }
+  close $out
+}
+
+# the registers that take a macro's read data, through at most four levels of logic
+proc read_registers {macro} {
+  set found [dict create]
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  set seen [dict create]
+  for {set level 0} {$level < 5 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $seen $inst] || [[$inst getMaster] isBlock]} continue
+        dict set seen $inst 1
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {![string match *lgcp* [[$inst getMaster] getName]]} { dict set found $inst 1 }
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $found]
+}
