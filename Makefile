@@ -2,7 +2,7 @@ THREADS ?= 8
 CONFIG := signoff/nishio_bnr.toml
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 
-.PHONY: ci bench mutants place check early verify verify-bad signoff ir-picture clean
+.PHONY: ci bench mutants place check early verify verify-bad signoff ir-picture workloads-ir ir-maps clean
 
 # sources, bench, coverage and mutants on the RTL
 bench:
@@ -36,11 +36,33 @@ signoff:
 	$(MAKE) -C flow gds views picture
 	$(MAKE) -C verify all bad
 	$(SIGNOFF)
-	$(MAKE) ir-picture
+	$(MAKE) ir-picture workloads-ir
+
+# sign-off's feed points, from the supply pins that the grid stage placed
+sources:
+	$(MAKE) -C flow pdn
+	python3 flow/power_sources.py build/flow/6_pdn.rpt $(CONFIG)
 
 # the static IR drop map from sign-off's node voltages, at the typical corner's 1.2 V
 ir-picture:
 	$(PYTHON_EXE) flow/ir_picture.py build/signoff/nishio_bnr/ir build/flow/final.def build/flow/ir.png 1.2
+
+# Power and static IR drop of the three workloads, one sign-off run after another, each with its bench run and
+# the pair of FIGUREs around its window; then a map and a table of the drops.
+IR_THREADS ?= 3
+DEF ?= build/flow/final.def
+ir_run = -signoff run $(CONFIG) -j $(IR_THREADS) --only power,ir -D workload=$(1) -D window=$(2) --out build/signoff/ir_$(1)
+
+workloads-ir:
+	$(call ir_run,workload,stream)
+	$(call ir_run,quarter,stream)
+	$(call ir_run,idle,idle)
+	$(MAKE) ir-maps
+
+# the drop map of each run beside its reports, and the table of the three
+ir-maps:
+	$(PYTHON_EXE) verify/ir_workloads.py $(DEF) build/signoff/ir_workloads.rst \
+	  build/signoff/ir_workload build/signoff/ir_quarter build/signoff/ir_idle
 
 clean:
 	rm -rf build/flow build/signoff

@@ -2,6 +2,11 @@ include = "signoff/nishio_bnr.limits.toml"
 design = "design.json"
 patience = 4
 
+# the bench run that gives power and IR drop, and the pair of FIGUREs around its window (stream or idle)
+[vars]
+workload = "workload"
+window = "stream"
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
@@ -29,12 +34,13 @@ stage = "layout"
 reason = "scan flops replace plain ones after synthesis and the chains are stitched after placement"
 
 [power]
-workload = "test=workload"
-from_ns = "stream_start_ns"
-to_ns = "stream_end_ns"
-# the chip's TopMetal2 taps: five on the north edge and five on the south edge for each rail, on the block's pins
-sources.VDD = [["TopMetal1", 323.82, 27.58], ["TopMetal1", 323.82, 1597.82], ["TopMetal1", 928.62, 27.58], ["TopMetal1", 928.62, 1597.82], ["TopMetal1", 1609.02, 27.58], ["TopMetal1", 1609.02, 1597.82], ["TopMetal1", 2213.82, 27.58], ["TopMetal1", 2213.82, 1597.82], ["TopMetal1", 2818.62, 27.58], ["TopMetal1", 2818.62, 1597.82]]
-sources.VSS = [["TopMetal1", 361.62, 34.58], ["TopMetal1", 361.62, 1590.82], ["TopMetal1", 966.42, 34.58], ["TopMetal1", 966.42, 1590.82], ["TopMetal1", 1571.22, 34.58], ["TopMetal1", 1571.22, 1590.82], ["TopMetal1", 2176.02, 34.58], ["TopMetal1", 2176.02, 1590.82], ["TopMetal1", 2780.82, 34.58], ["TopMetal1", 2780.82, 1590.82]]
+workload = "test=${workload}"
+from_ns = "${window}_start_ns"
+to_ns = "${window}_end_ns"
+# the chip's TopMetal2 taps: five on the north edge and five on the south edge for each rail, on the block's pins;
+# the two lines below are written by `make sources` (flow/power_sources.py) from the grid stage's pin report
+sources.VDD = [["TopMetal1", 323.82, 27.58], ["TopMetal1", 323.82, 1575.14], ["TopMetal1", 1004.22, 27.58], ["TopMetal1", 1004.22, 1575.14], ["TopMetal1", 1609.02, 27.58], ["TopMetal1", 1609.02, 1575.14], ["TopMetal1", 2213.82, 27.58], ["TopMetal1", 2213.82, 1575.14], ["TopMetal1", 2818.62, 27.58], ["TopMetal1", 2818.62, 1575.14]]
+sources.VSS = [["TopMetal1", 361.62, 34.58], ["TopMetal1", 361.62, 1568.14], ["TopMetal1", 966.42, 34.58], ["TopMetal1", 966.42, 1568.14], ["TopMetal1", 1571.22, 34.58], ["TopMetal1", 1571.22, 1568.14], ["TopMetal1", 2251.62, 34.58], ["TopMetal1", 2251.62, 1568.14], ["TopMetal1", 2856.42, 34.58], ["TopMetal1", 2856.42, 1568.14]]
 
 [[allow]]
 what = "unread_input"

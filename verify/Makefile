@@ -19,6 +19,12 @@ NETLIST := $(BUILD)/$(NAME).v
 SPEF := $(RUN)/typical.spef
 CHAIN_LENGTHS := $(shell awk '{ printf "+length%d=%d ", $$1, $$3 }' $(call from_root,$(CHAINS)) 2> /dev/null)
 
+# Netlist and extraction are remade when the database changes its path, time or size. Databases of one name from
+# two places share these files, and a time stamp alone would keep the older one's netlist.
+DATABASE_ID := $(RUN)/database.id
+$(shell mkdir -p $(RUN) && echo '$(DATABASE) $(shell stat -c '%Y %s' $(DATABASE) 2> /dev/null)' | \
+  cmp -s - $(DATABASE_ID) || echo '$(DATABASE) $(shell stat -c '%Y %s' $(DATABASE) 2> /dev/null)' > $(DATABASE_ID))
+
 MODELS := $(BUILD)/models/sg13g2_stdcell.v
 CELLS := $(MODELS) $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 SRAM_CORE := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
@@ -29,11 +35,12 @@ WORKLOAD_full := +valid_every=1
 WORKLOAD_quarter := +valid_every=4
 WORKLOAD_idle := +valid_every=0
 
-.PHONY: all bad scan reset gating mbist utilization power scan-bad reset-bad gating-bad mbist-bad utilization-bad power-bad
-all: scan reset gating mbist utilization power
-bad: scan-bad reset-bad gating-bad mbist-bad utilization-bad power-bad
+.PHONY: all bad scan reset gating mbist utilization power macro-enable chains
+.PHONY: scan-bad reset-bad gating-bad mbist-bad utilization-bad power-bad macro-enable-bad chains-bad
+all: scan reset gating mbist utilization power macro-enable chains
+bad: scan-bad reset-bad gating-bad mbist-bad utilization-bad power-bad macro-enable-bad chains-bad
 
-$(NETLIST): $(DATABASE) $(HERE)/netlist.tcl
+$(NETLIST): $(DATABASE) $(DATABASE_ID) $(HERE)/netlist.tcl
 	mkdir -p $(BUILD)
 	cd $(ROOT) && DB=$(DATABASE) NETLIST=$@ $(OPENROAD) $(HERE)/netlist.tcl > $(BUILD)/$(NAME).netlist.log
 
@@ -43,7 +50,7 @@ $(MODELS): $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 	mkdir -p $(@D)
 	sed -E 's/^(\s*)buf \((Q|Q_N), /\1buf #(0.1) (\2, /' $< > $@
 
-$(SPEF): $(DATABASE) $(HERE)/extract.tcl
+$(SPEF): $(DATABASE) $(DATABASE_ID) $(HERE)/extract.tcl
 	mkdir -p $(@D)
 	cd $(ROOT) && DB=$(DATABASE) SPEF=$@ $(OPENROAD) $(HERE)/extract.tcl > $(RUN)/extract.log
 
@@ -78,6 +85,21 @@ utilization_check = mkdir -p $(2) && cd $(ROOT) && DB=$(1) $(OPENROAD) $(HERE)/u
 power_check = cd $(ROOT) && DB=$(DATABASE) SPEF=$(SPEF) POWER_DIR=$(1) $(OPENROAD) $(HERE)/power.tcl | tee $(1)/power.log && \
   $(call passed,$(1)/power.log)
 
+# $(1) holds the full-rate and quarter-rate runs
+macro_enable_check = cd $(ROOT) && POWER_DIR=$(1) $(OPENROAD) $(HERE)/macro_enable.tcl | tee $(1)/macro_enable.log && \
+  $(call passed,$(1)/macro_enable.log)
+
+chains_check = mkdir -p $(2) && cd $(ROOT) && NETLIST=$(1) DB=$(DATABASE) CHAINS=$(call from_root,$(CHAINS)) \
+  LIST=$(2)/scan_chains.rst $(OPENROAD) $(HERE)/scan_chains.tcl | tee $(2)/scan_chains.log && \
+  $(call passed,$(2)/scan_chains.log)
+
+# power runs of the netlist $(1) into the folder $(2), one thread each, for the workloads $(3); the VCDs are
+# kept there if $(4) is not empty
+power_runs = mkdir -p $(2) && \
+  $(call compile,$(2)/power.vvp,-s power_tb $(HERE)/power_tb.sv $(HERE)/sram_access_count.v $(1) $(CELLS) $(SRAM_CORE)) && \
+  $(foreach workload,$(3),{ vvp -n $(2)/power.vvp $(WORKLOAD_$(workload)) \
+    +vcd=$(if $(4),$(2)/$(workload).vcd,/dev/null) > $(2)/$(workload).log & };) wait
+
 scan: $(NETLIST) $(MODELS)
 	$(call scan_check,$(NETLIST),$(RUN))
 
@@ -93,15 +115,19 @@ mbist: $(NETLIST) $(MODELS)
 utilization:
 	$(call utilization_check,$(DATABASE),$(RUN))
 
-# the three workloads side by side, one thread each
+# the three workloads side by side
 $(addprefix $(RUN)/power/,$(addsuffix .log,$(WORKLOADS))) &: $(NETLIST) $(MODELS) $(HERE)/power_tb.sv $(HERE)/sram_access_count.v
-	mkdir -p $(RUN)/power
-	$(call compile,$(RUN)/power/power.vvp,-s power_tb $(HERE)/power_tb.sv $(HERE)/sram_access_count.v $(NETLIST) $(CELLS) $(SRAM_CORE))
-	$(foreach workload,$(WORKLOADS),vvp -n $(RUN)/power/power.vvp $(WORKLOAD_$(workload)) \
-	  +vcd=$(RUN)/power/$(workload).vcd > $(RUN)/power/$(workload).log &) wait
+	$(call power_runs,$(NETLIST),$(RUN)/power,$(WORKLOADS),keep)
 
 power: $(addprefix $(RUN)/power/,$(addsuffix .log,$(WORKLOADS))) $(SPEF)
 	$(call power_check,$(RUN)/power)
+
+macro-enable: $(RUN)/power/full.log $(RUN)/power/quarter.log
+	$(call macro_enable_check,$(RUN)/power)
+
+# the chain list for test, traced in the netlist and held to the chains that the flow stitched
+chains: $(NETLIST)
+	$(call chains_check,$(NETLIST),$(RUN))
 
 # Every check must be seen to fail: each bad input has to be refused with the message that names its fault.
 expect_fail = mkdir -p $(BAD) && if ( $(2) ) > $(BAD)/$(1).log 2>&1; then echo "$(1): bad input passed"; exit 1; \
@@ -125,6 +151,18 @@ mbist-bad: $(NETLIST) $(MODELS)
 	@$(call expect_fail,mbist,$(call mbist_check,$(NETLIST),$(BAD)/stuck_bit,$(CASES)/sram_stuck_bit.v $(SRAM_CORE),'+stuck_macro=g_buffer[2]'),FIGURE mbist_fail_flags 0x400)
 	@$(call spoil_netlist,bist_enable_early)
 	@$(call expect_fail,mbist_enable,$(call mbist_check,$(BAD)/bist_enable_early.v,$(BAD)/bist_enable_early,$(SRAM)),line buffer 2: access in a cycle next to an A_BIST_EN edge)
+	@$(call spoil_netlist,bist_access_cut)
+	@$(call expect_fail,mbist_access,$(call mbist_check,$(BAD)/bist_access_cut.v,$(BAD)/bist_access_cut,$(SRAM)),bank 3 had 0 BIST accesses)
+
+# A_MEN of bank 0 taken from the enable of its clock gate, which stays open for the cycle after each read
+macro-enable-bad: $(MODELS)
+	@$(call spoil_netlist,enable_widened)
+	@$(call power_runs,$(BAD)/enable_widened.v,$(BAD)/enable_widened,full quarter,)
+	@$(call expect_fail,macro_enable,$(call macro_enable_check,$(BAD)/enable_widened),bank 0 enabled in)
+
+chains-bad:
+	@$(call spoil_netlist,chain_swap)
+	@$(call expect_fail,chains,$(call chains_check,$(BAD)/chain_swap.v,$(BAD)/chain_swap),chain 3: .* the netlist clk_pix and)
 
 utilization-bad:
 	@mkdir -p $(BAD) && cd $(ROOT) && DB=$(DATABASE) FAULT=core_doubled BAD_DB=$(BAD)/core_doubled.odb \

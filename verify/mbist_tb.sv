@@ -5,6 +5,7 @@ module mbist_tb;
   localparam int MACROS = 12;
   localparam int BANKS = 8;
   localparam int STATUS_BITS = MACROS + 2;
+  localparam int MARCH_ACCESSES = 10 * 512;
   localparam logic [3:0] MBIST_CTRL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
 
@@ -142,6 +143,9 @@ module mbist_tb;
     int start;
     int polls;
     int misses;
+    int first_rise;
+    int last_fall;
+    int fewest_accesses;
 
     // resets with the clocks running, then Run-Test/Idle once the TAP's reset synchronizer has let go
     repeat (10) @(negedge tck);
@@ -185,29 +189,44 @@ module mbist_tb;
       $display("MBIST_STATUS shows BUSY together with DONE");
       misses++;
     end
+    first_rise = -1;
+    last_fall = -1;
+    fewest_accesses = MARCH_ACCESSES;
     for (int m = 0; m < MACROS; m++) begin
       int edges;
       int edge_misses;
+      int accesses;
+      int rise_cycle;
+      int fall_cycle;
       case (m)
-        0: begin edges = watch_0.edges; edge_misses = watch_0.misses; end
-        1: begin edges = watch_1.edges; edge_misses = watch_1.misses; end
-        2: begin edges = watch_2.edges; edge_misses = watch_2.misses; end
-        3: begin edges = watch_3.edges; edge_misses = watch_3.misses; end
-        4: begin edges = watch_4.edges; edge_misses = watch_4.misses; end
-        5: begin edges = watch_5.edges; edge_misses = watch_5.misses; end
-        6: begin edges = watch_6.edges; edge_misses = watch_6.misses; end
-        7: begin edges = watch_7.edges; edge_misses = watch_7.misses; end
-        8: begin edges = watch_8.edges; edge_misses = watch_8.misses; end
-        9: begin edges = watch_9.edges; edge_misses = watch_9.misses; end
-        10: begin edges = watch_10.edges; edge_misses = watch_10.misses; end
-        default: begin edges = watch_11.edges; edge_misses = watch_11.misses; end
+        0: begin edges = watch_0.edges; edge_misses = watch_0.misses; accesses = watch_0.accesses; rise_cycle = watch_0.rise_cycle; fall_cycle = watch_0.fall_cycle; end
+        1: begin edges = watch_1.edges; edge_misses = watch_1.misses; accesses = watch_1.accesses; rise_cycle = watch_1.rise_cycle; fall_cycle = watch_1.fall_cycle; end
+        2: begin edges = watch_2.edges; edge_misses = watch_2.misses; accesses = watch_2.accesses; rise_cycle = watch_2.rise_cycle; fall_cycle = watch_2.fall_cycle; end
+        3: begin edges = watch_3.edges; edge_misses = watch_3.misses; accesses = watch_3.accesses; rise_cycle = watch_3.rise_cycle; fall_cycle = watch_3.fall_cycle; end
+        4: begin edges = watch_4.edges; edge_misses = watch_4.misses; accesses = watch_4.accesses; rise_cycle = watch_4.rise_cycle; fall_cycle = watch_4.fall_cycle; end
+        5: begin edges = watch_5.edges; edge_misses = watch_5.misses; accesses = watch_5.accesses; rise_cycle = watch_5.rise_cycle; fall_cycle = watch_5.fall_cycle; end
+        6: begin edges = watch_6.edges; edge_misses = watch_6.misses; accesses = watch_6.accesses; rise_cycle = watch_6.rise_cycle; fall_cycle = watch_6.fall_cycle; end
+        7: begin edges = watch_7.edges; edge_misses = watch_7.misses; accesses = watch_7.accesses; rise_cycle = watch_7.rise_cycle; fall_cycle = watch_7.fall_cycle; end
+        8: begin edges = watch_8.edges; edge_misses = watch_8.misses; accesses = watch_8.accesses; rise_cycle = watch_8.rise_cycle; fall_cycle = watch_8.fall_cycle; end
+        9: begin edges = watch_9.edges; edge_misses = watch_9.misses; accesses = watch_9.accesses; rise_cycle = watch_9.rise_cycle; fall_cycle = watch_9.fall_cycle; end
+        10: begin edges = watch_10.edges; edge_misses = watch_10.misses; accesses = watch_10.accesses; rise_cycle = watch_10.rise_cycle; fall_cycle = watch_10.fall_cycle; end
+        default: begin edges = watch_11.edges; edge_misses = watch_11.misses; accesses = watch_11.accesses; rise_cycle = watch_11.rise_cycle; fall_cycle = watch_11.fall_cycle; end
       endcase
       if (edges != 2) begin
         $display("A_BIST_EN of %s changed %0d times, not twice", macro_name(m), edges);
         misses++;
       end
       if (edge_misses != 0) misses++;
+      if (accesses != MARCH_ACCESSES) begin
+        $display("%s had %0d BIST accesses, March C- makes %0d", macro_name(m), accesses, MARCH_ACCESSES);
+        misses++;
+      end
+      if (accesses < fewest_accesses) fewest_accesses = accesses;
+      if (first_rise < 0 || rise_cycle < first_rise) first_rise = rise_cycle;
+      if (fall_cycle > last_fall) last_fall = fall_cycle;
     end
+    $display("FIGURE mbist_accesses_per_macro_min %0d", fewest_accesses);
+    $display("FIGURE mbist_enable_cycles %0d", last_fall - first_rise);
     fail = status[2 +: MACROS];
     for (int m = 0; m < MACROS; m++)
       if (fail[m]) $display("FAIL flag of %s is set", macro_name(m));
@@ -221,7 +240,7 @@ module mbist_tb;
 endmodule
 
 
-// counts A_BIST_EN edges at one macro and reports an access in the cycle before or after one
+// counts A_BIST_EN edges and BIST accesses at one macro and reports an access in the cycle before or after an edge
 module bist_enable_watch #(
   parameter string NAME = ""
 ) (
@@ -233,6 +252,10 @@ module bist_enable_watch #(
 
   int edges = 0;
   int misses = 0;
+  int accesses = 0;
+  int cycle = 0;
+  int rise_cycle = -1;
+  int fall_cycle = -1;
   logic armed = 1'b0;
   logic last_enable = 1'b0;
   logic last_busy = 1'b0;
@@ -241,7 +264,9 @@ module bist_enable_watch #(
   // A_BIST_EN; an unknown one after that is a miss.
   always @(posedge clk) begin
     logic busy;
+    cycle++;
     busy = access !== 1'b0 || bist_access !== 1'b0;
+    if (enable === 1'b1 && bist_access === 1'b1) accesses++;
     if (enable !== 1'b0 && enable !== 1'b1) begin
       if (armed) begin
         $display("%s: A_BIST_EN is unknown at %0t", NAME, $time);
@@ -250,6 +275,8 @@ module bist_enable_watch #(
     end else begin
       if (armed && enable !== last_enable) begin
         edges++;
+        if (enable) rise_cycle = cycle;
+        else fall_cycle = cycle;
         if (busy || last_busy) begin
           $display("%s: access in a cycle next to an A_BIST_EN edge at %0t", NAME, $time);
           misses++;

@@ -83,6 +83,33 @@ switch $::env(FAULT) {
     [$macro findITerm A_BIST_EN] connect $early
     puts "A_BIST_EN of [$macro getName] moved from [$flop getName] to its input [$early getName]"
   }
+  bist_access_cut {
+    # A_BIST_MEN of bank 3 tied low, so that MBIST never reaches that macro
+    set macro [$block findInst {u_core.g_bank\[3\].u_bank.u_sram.u_macro}]
+    if {$macro eq "NULL"} { error "no macro of bank 3" }
+    set low ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_tielo"} { set low [[$inst findITerm L_LO] getNet]; break }
+    }
+    [$macro findITerm A_BIST_MEN] disconnect
+    [$macro findITerm A_BIST_MEN] connect $low
+    puts "A_BIST_MEN of [$macro getName] tied to [$low getName]"
+  }
+  enable_widened {
+    # A_MEN of bank 0 taken from the enable of its clock gate, which also opens for the cycle after a read
+    set macro [$block findInst {u_core.g_bank\[0\].u_bank.u_sram.u_macro}]
+    if {$macro eq "NULL"} { error "no macro of bank 0" }
+    set driver [[[$macro findITerm A_CLK] getNet] getFirstOutput]
+    while {[regexp {^sg13g2_(buf|clkbuf)_} [[[$driver getInst] getMaster] getName]]} {
+      set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+    }
+    set gate [$driver getInst]
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} { error "A_CLK of bank 0 comes from no clock gate" }
+    set enable [[$gate findITerm GATE] getNet]
+    [$macro findITerm A_MEN] disconnect
+    [$macro findITerm A_MEN] connect $enable
+    puts "A_MEN of [$macro getName] moved to [$enable getName], the enable of [$gate getName]"
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }
