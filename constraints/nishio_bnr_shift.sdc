@@ -45,10 +45,6 @@ set_input_delay {*}$pixel -max 20.0 [get_ports scan_en]
 set_input_delay {*}$pixel -min 0.0 [get_ports scan_en]
 set_input_delay {*}$apb -max 20.0 [get_ports scan_en] -add_delay
 set_input_delay {*}$apb -min 0.0 [get_ports scan_en] -add_delay
-# Each of these delays is the tester's timing of scan_en against one shift clock, so it holds for that clock's flops
-# only; a check of one clock's delay at the other clock's flops would compare two unrelated tester edges.
-set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_pix]
-set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks pclk]
 
 # pixel stream
 set_input_delay {*}$pixel -max 20.0 [get_ports in_*]

@@ -13,7 +13,9 @@ RTL_FILES := $(shell cd $(ROOT) && if [ -f design.json ]; then \
 
 source = $(addprefix $(ROOT)/,$(1))
 SHARED := $(call source,flow/load.tcl flow/config.tcl)
-SDC := $(call source,constraints/nishio_bnr_func.sdc constraints/nishio_bnr_shift.sdc)
+# the stages repair in func mode; the shift constraints are read by the checks and the views
+SDC := $(call source,constraints/nishio_bnr_func.sdc)
+SDC_ALL := $(call source,constraints/nishio_bnr_func.sdc constraints/nishio_bnr_shift.sdc)
 
 SYNTH_IN := $(call source,$(RTL_FILES) flow/synth.tcl)
 FLOORPLAN_IN := $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude $(call source,flow/floorplan.tcl) $(SHARED)
@@ -33,7 +35,7 @@ DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl) $(REPORTS) $(
 ECO_IN := $(BUILD)/11_drt.odb $(call source,flow/eco.tcl) $(REPORTS) $(SDC) $(SHARED)
 FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
 GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
-VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC) $(SHARED)
+VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC_ALL) $(SHARED)
 VIEW_FILES := $(addprefix $(BUILD)/views/$(TOP),.lef .v _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 PICTURE_IN := $(BUILD)/final.odb $(call source,flow/picture.py)
 
