@@ -12,9 +12,10 @@ global_connect
 check_placement
 
 # The router's passes are capped, so that a database that does not route clean still reaches the final stage and
-# sign-off with its violations counted there; the report after each pass shows where they lie. The last few
-# violations over the south inner macro row took a pass of about a minute each, and eight passes left 13.
-set route_passes 20
+# sign-off with its violations counted there; the report after each pass shows where they lie. Past the eighth
+# pass the count hardly falls while each pass takes longer (217 violations after pass 8, and pass 9 ran for 8
+# minutes), and the ECO stage's passes go on with what is left.
+set route_passes 8
 set antenna_route_passes 4
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
 set route_args [list -output_drc $build_dir/11_drt.drc.rpt -drc_report_iter_step 1 -verbose 1]

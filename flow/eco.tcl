@@ -85,16 +85,17 @@ check_placement
 # The router's first pass routes the touched nets; the passes after it work on all violations left, so they are
 # capped as in the detailed-route stage.
 set route_args [list -output_drc $build_dir/12_eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 4
+detailed_route {*}$route_args -droute_end_iter 3
 
-# antennas that the new wires made, with fill out around each round
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# One round of antenna repair on the routed nets, with fill out around it. The detailed-route stage repairs
+# antennas only on a clean route, so this round is the one that a route with violations left gets.
+if {[check_antennas]} {
   remove_fillers
   repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
   filler_placement $fill_cells
   global_connect
   check_placement
-  detailed_route {*}$route_args -droute_end_iter 4
+  detailed_route {*}$route_args -droute_end_iter 3
 }
 check_antennas -report_file $build_dir/12_eco.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }

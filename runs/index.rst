@@ -98,3 +98,53 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 15 router violations, 7 DRC markers, 10 LVS shorts
      - 865,084 um2 cells, 56.3%
      - ``first_pass.rst``, ``own_checks.rst``, ``signoff.csv``
+   * - tree with ``scan_en`` timed for setup, new outline
+     - ``2291d48`` (flow changes then uncommitted)
+     - clock tree
+     - -3.838
+     - not recorded
+     - -2.888 (repair stalled)
+     - not run
+     - not run
+     - not recorded
+     - ``closure.rst``
+   * - ``scan_en`` for hold only
+     - as above
+     - global route
+     - -0.789
+     - -0.881
+     - -0.033 fast, -0.099 slow
+     - 0 (18.1%)
+     - not run
+     - not recorded
+     - ``closure.rst``
+   * - far-sink clock buffers, rebuffer chains removed
+     - as above
+     - global route
+     - -0.591
+     - -0.891
+     - +0.093 fast, +0.234 slow
+     - 0 (18.9%)
+     - not run
+     - not recorded
+     - ``closure.rst``
+   * - enable-source clock taps
+     - ``b84cf8a``
+     - global route
+     - -0.334
+     - -0.454
+     - +0.083 fast, +0.228 slow
+     - 0 (18.2%)
+     - not run
+     - not recorded
+     - ``closure.rst``
+   * - detailed route with 20 passes allowed, stopped
+     - ``b84cf8a``
+     - detailed route, pass 9
+     - not read
+     - not read
+     - not read
+     - 0
+     - 217 router violations after pass 8
+     - not recorded
+     - ``closure.rst``
