@@ -32,7 +32,7 @@ REPORTS := $(call source,flow/report_timing.tcl flow/report_clocks.tcl)
 CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl) $(REPORTS) $(SDC) $(SHARED)
 GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl) $(REPORTS) $(SDC) $(SHARED)
 DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl) $(REPORTS) $(SDC) $(SHARED)
-ECO_IN := $(BUILD)/11_drt.odb $(call source,flow/eco.tcl) $(REPORTS) $(SDC) $(SHARED)
+ECO_IN := $(BUILD)/11_drt.odb $(BUILD)/11_drt.spef $(call source,flow/eco.tcl) $(REPORTS) $(SDC) $(SHARED)
 FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
 GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
 VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC_ALL) $(SHARED)
@@ -83,6 +83,9 @@ $(BUILD)/picture.sum: $(PICTURE_IN)
 
 $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude &: $(BUILD)/1_synth.sum
 	cd $(ROOT) && RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
+
+# the detailed-route stage writes its parasitics beside its database
+$(BUILD)/11_drt.spef: $(BUILD)/11_drt.odb ;
 
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/$*.log flow/$(STAGE_$*).tcl

@@ -24,10 +24,10 @@ foreach inst [[block] getInsts] {
 }
 
 # repair on the extracted parasitics of the route, with scan_en free as in the earlier stages
+# The parasitics are the ones the detailed-route stage extracted: extraction in this session left diagonal
+# patches on pin wires that the router then refused (DRT-1010).
+read_spef $build_dir/11_drt.spef
 remove_fillers
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/12_eco.before.spef
-read_spef $build_dir/12_eco.before.spef
 report_groups $build_dir/12_eco.before.rpt
 report_hold $build_dir/12_eco.before.rpt
 global_route -start_incremental
