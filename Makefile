@@ -30,10 +30,10 @@ verify-bad:
 
 ci: mutants check early
 
-# The whole flow from the RTL to the GDS and its hand-off views, the project's own checks on the routed
-# database with their bad inputs, then every sign-off check.
+# The whole flow from the RTL to the GDS and its hand-off views with their model check and its bad input, the
+# project's own checks on the routed database with their bad inputs, then every sign-off check.
 signoff:
-	$(MAKE) -C flow gds views picture
+	$(MAKE) -C flow gds views picture check-views check-views-bad
 	$(MAKE) -C verify all bad
 	$(SIGNOFF)
 	$(MAKE) ir-picture workloads-ir

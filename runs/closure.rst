@@ -138,3 +138,49 @@ block's ports are on the south edge east of the macros.
 Keeping that channel for the cells of the macros that face it (a placement
 region or partial blockage) is the next change to judge at global route; it was
 not tried in this session.
+
+The routed database
+-------------------
+
+The database that was signed off is the detailed route of the enable-tap tree,
+capped at eight passes (commit ``d12551e``'s scripts, rebuilt by ``make`` from
+global placement after a stamp was rewritten; the tree and global route came
+out the same, -0.509 and -0.334 ns).
+The router's count after passes 0 to 8 was 21,561, 5,225, 4,775, 646, 351,
+273, 244, 220 and 217.
+With the parasitics extracted by the stage, the flow's own report read setup
+-0.732 ns (3 endpoints) and hold -0.042 ns at the fast corner (4 endpoints),
++0.090 ns at the slow one.
+Global route had placed 131 diodes and 314 jumpers; the stage's antenna rounds
+run only on a clean route, so none followed.
+
+ECO stage
+---------
+
+The ECO stage first stopped in its router with DRT-1010 on about 30 nets,
+diagonal patches on pin wires at macro pins and ports, which the extraction run
+in the same session had left; it now reads the detailed-route stage's SPEF.
+It then ran through:
+
+.. code-block:: text
+
+   final |  0 |   9 |  0 | 0 | 11 | +0.0% | -0.493 | -31.9 | -0.7 | 2 | u_root_gate.u_cell/GATE
+   final |  0 | 139 |  0 | +0.1% | 0.100 | 0.000 | u_core.g_lane[7].u_lane.taps[86]_reg/D
+   eco: 323 nets touched, 177 wires removed
+
+Its router's count after passes 0 to 3 was 950, 382, 363 and 201; the round of
+antenna repair that followed placed 124 diodes, and the passes after it
+counted 4,098, 1,021, 947 and 552.
+On the result the flow's report read setup -1.062 ns and hold -0.086 ns fast,
+so the ECO stage made the database worse and was taken out of the chain; the
+final stage takes the detailed route.
+Rerouting the repaired nets without the antenna round, and fixing antennas by
+jumpers before the diode round, are the next things to try in it.
+
+=================== ========== ============== ========== ==========
+Database            WNS (ns)   hold fast (ns) router     antenna
+                                              violations nets (flow)
+=================== ========== ============== ========== ==========
+detailed route      -0.732     -0.042         217        71
+ECO                 -1.062     -0.086         552        not read
+=================== ========== ============== ========== ==========
