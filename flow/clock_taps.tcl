@@ -368,8 +368,10 @@ proc split_row_crossings {reach group_size} {
 # sits high in the tree, so the enable has what is left of the cycle. Each such register whose enable path misses
 # the given slack gets its clock from the output of its own gate through one buffer, ahead of the delay buffers
 # below, so that it keeps its gating; only where its own inputs have the slack to give, and never on a port
-# path, whose register stays within the port window.
-proc tap_enable_sources {slack_limit} {
+# path, whose register stays within the port window. In shift mode scan_en puts every flop on a port path, so
+# no register may come earlier than the window that shift mode gives around its clock's mean arrival
+# (window_limit, within sign-off's 3% of the 40 ns shift period).
+proc tap_enable_sources {slack_limit window_limit} {
   # paths are read into plain lists first, since a later search frees the paths of an earlier one
   set worst [dict create]
   foreach gate [get_cells -quiet -filter "ref_name =~ *lgcp*" *] {
@@ -390,12 +392,17 @@ proc tap_enable_sources {slack_limit} {
   dict for {name slack} $worst {
     if {[dict exists $port_registers $name]} continue
     set clock_pin [get_pins $name/CLK]
+    set clock [get_name [lindex [get_property $clock_pin clocks] 0]]
+    if {![info exists mean($clock)]} { set mean($clock) [mean_clock_arrival $clock slow] }
+    set arrival [expr {[get_property $clock_pin arrival_max_rise] / 1.05}]
     set early [lindex [clock_path [sta::sta_to_db_pin $clock_pin]] end]
     if {[[lindex $early 0] getFirstOutput] eq "NULL"} continue
-    set gain [expr {([get_property $clock_pin arrival_max_rise] - [lindex $early 1]) / 1.05 - 0.25}]
+    set gain [expr {$arrival - [lindex $early 1] / 1.05 - 0.25}]
     set input_slack [get_property [get_pins $name/D] slack_max]
-    if {$gain < 0.1 || $input_slack < $gain + $slack_limit} {
-      puts [format "enable source %s: gain %.3f ns, input slack %.3f ns, left" $name $gain $input_slack]
+    set offset [expr {$arrival - $gain - $mean($clock)}]
+    if {$gain < 0.1 || $input_slack < $gain + $slack_limit || $offset < -$window_limit} {
+      puts [format "enable source %s: gain %.3f ns, input slack %.3f ns, %.3f ns off the mean after, left" \
+        $name $gain $input_slack $offset]
       continue
     }
     puts [format "enable source %s: clock %.3f ns earlier" $name $gain]
@@ -409,4 +416,36 @@ proc tap_enable_sources {slack_limit} {
     incr moved
   }
   return $moved
+}
+
+# A clock gate sits where its clock branch wants it, often far from the logic that makes its enable, and the
+# enable's last gate, one of the kit's weak sizes, then drives the whole wire: the root gate's enable took
+# 1.21 ns through a NAND3B_1 over 535 um, and repair did not buffer that net. Each gate whose enable driver
+# stands beyond the reach gets its GATE pin from a strong buffer placed at the driver.
+proc drive_gate_enables {reach} {
+  set inserted 0
+  foreach inst [[block] getInsts] {
+    if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+    set gate [$inst findITerm GATE]
+    set net [$gate getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [microns [expr {abs($gate_x - $driver_x) + abs($gate_y - $driver_y)}]]
+    if {$distance < $reach} continue
+    set name enable_buf_$inserted
+    set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    set output [odb::dbNet_create [block] ${name}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $gate disconnect
+    $gate connect $output
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    puts [format "enable of %s: driver %s %.0f um away, buffered" [$inst getName] [[$driver getInst] getName] $distance]
+    incr inserted
+  }
+  return $inserted
 }

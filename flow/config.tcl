@@ -35,6 +35,8 @@ set macro_west_strip 110.0
 set macro_column_gap 40.0
 set macro_channel 100.0
 set macro_halo 10.0
+# the strip of an outer channel, beside the outer row's pins, where cells may stand
+set macro_channel_strip 40.0
 set bank_pattern *.g_bank*
 set line_store_pattern *.u_store.*
 set read_register_pattern {\.word\\?\[([0-9]+)\\?\]_reg$}
@@ -57,8 +59,15 @@ set scan_chain_clocks {clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix clk_pix p
 set signal_layers {Metal2 TopMetal1}
 set flow_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The earliest that a register may be clocked against its clock's mean arrival when the tree taps it early: in
+# shift mode scan_en makes every flop a port register, held by sign-off within 3% of the 40 ns period (1.2 ns).
+set shift_tap_window 0.9
+
 # repair after the tree
 set hold_margin 0.1
+# slew and capacitance margins (percent) of the repairs on the global route
+set route_slew_margin 20
+set route_cap_margin 20
 
 # routing and finishing
 set antenna_diode sg13g2_antennanp

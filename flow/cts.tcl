@@ -27,7 +27,8 @@ lassign [align_port_registers {clk_pix pclk tck} $port_tolerance 64] bypassed de
 puts "port registers: $bypassed delay buffers bypassed, $delayed registers delayed"
 puts "idle tree cells removed: [remove_idle_tree_cells]"
 estimate_parasitics -placement
-puts "enable sources clocked early: [tap_enable_sources 0.2]"
+puts "enable sources clocked early: [tap_enable_sources 0.2 $shift_tap_window]"
+puts "gate enables buffered at their drivers: [drive_gate_enables 150.0]"
 global_connect
 detailed_placement
 

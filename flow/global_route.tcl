@@ -34,11 +34,13 @@ foreach macro [macro_insts] {
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $build_dir/10_grt.congestion.rpt -verbose
 
+# Slew and capacitance are repaired with a margin, since the detailed route runs longer than the global one
+# and sign-off extracts it at the slow corner's RC extreme.
 # timing on the routes, with scan_en free so that the shift paths keep their hold repair
 estimate_parasitics -global_routing
 report_groups $build_dir/10_grt.before_repair.rpt
 free_scan_enable
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100
 puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
@@ -51,7 +53,7 @@ global_route -end_incremental -congestion_report_file $build_dir/10_grt.congesti
 repair_antennas $antenna_diode -iterations 5 -ratio_margin 10
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100
 puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100

@@ -55,16 +55,15 @@ proc microns {value} { return [expr {$value / double([[block] getDbUnitsPerMicro
 proc dbu {value} { return [expr {round($value * [[block] getDbUnitsPerMicron])}] }
 
 # Scan enable is free while the flow repairs, and held like a scan input of both shifted clocks, so that its paths
-# to the scan enables get the hold repair that shift mode needs. Each clock's delay applies to its own flops, as in
-# the shift constraints. Setup is left to shift mode's 40 ns, since the functional period would only stall the
+# to the scan enables get the hold repair that shift mode needs. As in the shift constraints, each clock's delay
+# applies to the flops of both clocks: the pclk-timed delay, launched at pclk's earlier mean arrival, binds hold at
+# the later clk_pix flops. Setup is left to shift mode's 40 ns, since the functional period would only stall the
 # repair on these paths. The functional constraints hold scan_en at 0.
 proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   foreach clock {clk_pix pclk} {
     set_input_delay {*}[at_mean_arrival $clock] -min 0.0 [get_ports scan_en] -add_delay
   }
-  set_false_path -from [get_clocks pclk] -through [get_ports scan_en] -to [get_clocks clk_pix]
-  set_false_path -from [get_clocks clk_pix] -through [get_ports scan_en] -to [get_clocks pclk]
 }
 
 proc hold_scan_enable {} {

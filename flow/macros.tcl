@@ -66,4 +66,17 @@ foreach row {N1 N2 S2 S1} {
   }
 }
 
+# The outer rows face their pins into the channels that part them from the inner rows, and everything in a
+# channel that is not a cell of those pins' nets only adds wires over the inner row to the band. The strip of
+# each such channel beside the outer row's pins stays open to the placer; the rest of the channel, along the
+# inner row's pinless edge and over the macro columns, is a hard placement blockage.
+set columns_east [expr {$core_x + $macro_west_strip + 3 * $macro_width + 2 * $macro_column_gap}]
+set channel_x1 [expr {$core_x + $macro_west_strip}]
+foreach {low high} [list \
+    [expr {$row_y(S1) + $macro_height + $macro_channel_strip}] $row_y(S2) \
+    [expr {$row_y(N2) + $macro_height}] [expr {$row_y(N1) - $macro_channel_strip}]] {
+  odb::dbBlockage_create [block] [dbu $channel_x1] [dbu $low] [dbu $columns_east] [dbu $high]
+  puts [format "channel blockage %.2f %.2f %.2f %.2f" $channel_x1 $low $columns_east $high]
+}
+
 save_stage 3_macros
