@@ -10,13 +10,13 @@ function in the specification; this manual gives what the chip needs to place,
 power, clock, constrain and test the block.
 
 The block is not signed off.
-Figures marked *first pass* come from the routed database of the first full
-pass (flow of commit ``6427933``, run record *First full pass*) and will
-change with the closing run, whose figures go in the places marked *to be
-filled*.
-The views of that database were rebuilt with the view scripts of this
-revision, and its timing figures come from the model check on them
-(``make -C flow views check-views``, below).
+Every figure below comes from the closing run, the database that the flow of
+commit ``28a51f4`` builds in ``build/flow`` on the outline of the
+specification, section Physical outline (run record *Closure runs*, section
+The closing route), and each table names the file or make target it was read
+from.
+These figures replace those of the first full pass (run record *First full
+pass*), which had a smaller outline.
 
 
 Hand-off views
@@ -55,27 +55,28 @@ chip gate that a block output drives).
 Outline
 -------
 
-The outline is a rectangle, long side east-west, fixed at RTL freeze and held to
-2:1.
-It is about to be redrawn at about 3,200 x 1,600 um, so the rules below are
-stated against the outline, and the table keeps the figures of each run.
-
-===================================== ========================== ==================
-Item                                  First pass                 Closing run
-===================================== ========================== ==================
-die (block boundary, LEF ``SIZE``)    3,150.72 x 1,625.40 um     *to be filled*
-core                                  3,070.08 x 1,542.24 um     *to be filled*
-margin, die to core                   40.32 um east and west,    *to be filled*
-                                      41.58 um north and south
-west pins, y                          806.30 to 819.94 um        *to be filled*
-east pins, y                          806.30 to 818.26 um        *to be filled*
-south pins, x                         2,584.22 to 2,689.06 um    *to be filled*
-===================================== ========================== ==================
-
+The outline is a 2:1 rectangle, long side east-west, fixed at RTL freeze and
+derived in the specification, section Physical outline.
 Origin is the die's south-west corner.
+
+Outline from ``build/flow/2_floorplan.rpt``, pin spans from the pin boxes of
+``build/flow/4_pins.odb`` (closing run, flow of commit ``28a51f4``):
+
+===================================== ==========================================
+Item                                  Value
+===================================== ==========================================
+die (block boundary, LEF ``SIZE``)    3,205.44 x 1,602.72 um
+core                                  3,124.80 x 1,519.56 um, from (40.32, 41.58)
+margin, die to core                   40.32 um east and west, 41.58 um north and
+                                      south
+west pins, y                          794.54 to 808.18 um
+east pins, y                          795.38 to 807.34 um
+south pins, x                         2,584.22 to 2,689.06 um
+===================================== ==========================================
+
 Inside, four rows of three SRAM macros run east-west with the lanes in the
 central band between the inner rows; the normalizer, APB slave, TAP and MBIST
-controller lie east of the macros.
+controller lie east of the macros, which end at x = 2,584.00 um.
 
 
 Pins
@@ -95,15 +96,16 @@ north       --        supply pins only
 
 The pixel pins sit at mid-height of the west and east edges, where the stream
 enters and leaves the central band.
-The south pins lie under the east region, east of the macros.
+The south pins lie east of the macros.
 Each signal pin is a 0.20 x 0.72 um rectangle (Metal2) or a 0.72 x 0.20 um
 rectangle (Metal3) at the die's edge.
 The order of the pins along an edge is the pin placer's and is given only by
 the abstract.
 
-The abstract obstructs Metal1 to TopMetal1 over the outline.
-In the first pass the obstruction stops at the outer edge of the north supply
-bars, 13.58 um short of the die's north edge, where the block draws no metal.
+The abstract (``build/flow/views/nishio_bnr.lef``) obstructs Metal1 to
+TopMetal1 over the whole width of the die, from its south edge to
+y = 1,589.14 um, the outer edge of the north ``VDD`` pins.
+The top 13.58 um of the die are left open.
 
 
 Power grid and feed points
@@ -129,18 +131,17 @@ The chip is expected to:
 * keep its own drop up to the feed points within the share of the IR limit that
   is left to it (see Power and IR).
 
-===== ====== ======================================== ===========================
-Rail  Edge   Pin (first pass, um)                     Closing run
-===== ====== ======================================== ===========================
-VDD   south  x at 323.82, 928.62, 1,609.02, 2,213.82,  *to be filled*
-             2,818.62; 2.2 wide, y 13.58 to 41.58
-VDD   north  same x; y 1,583.82 to 1,611.82            *to be filled*
-VSS   south  x at 361.62, 966.42, 1,571.22, 2,176.02,  *to be filled*
-             2,780.82; 2.2 wide, y 27.58 to 41.58
-VSS   north  same x; y 1,583.82 to 1,597.82            *to be filled*
-===== ====== ======================================== ===========================
+Feed points from ``build/flow/6_pdn.rpt`` (closing run, flow of commit
+``28a51f4``), every pin 2.2 um wide:
 
-The x figures are the pins' centres.
+===== ====== ================================================ =====================
+Rail  Edge   x of the pin centres (um)                        y (um)
+===== ====== ================================================ =====================
+VDD   south  323.82, 1,004.22, 1,609.02, 2,213.82, 2,818.62   13.58 to 41.58
+VDD   north  same                                             1,561.14 to 1,589.14
+VSS   south  361.62, 966.42, 1,571.22, 2,251.62, 2,856.42     27.58 to 41.58
+VSS   north  same                                             1,561.14 to 1,575.14
+===== ====== ================================================ =====================
 
 
 Clocks
@@ -162,21 +163,27 @@ The models carry it as their ``min_clock_tree_path`` and
 ``max_clock_tree_path`` figures, and flat timing of the same database reads the
 same values.
 
-=========== ======================== ======================== ========================
-Clock       Slow, min to max (ns)    Fast, min to max (ns)    Closing run
-=========== ======================== ======================== ========================
-``clk_pix`` 3.534 to 6.767           1.540 to 2.825           *to be filled*
-``pclk``    1.191 to 1.846           0.530 to 0.890           *to be filled*
-``tck``     1.163 to 1.435           0.541 to 0.699           *to be filled*
-=========== ======================== ======================== ========================
+Insertion delay at the rising edge, from ``report_clock_latency`` in
+``build/flow/views/flat_slow.log`` and ``flat_fast.log``, written by
+``make -C flow check-views`` (closing run, flow of commit ``28a51f4``):
 
-The latest ``clk_pix`` branch of the first pass feeds the shadow registers
-behind a register clock gate that has no tree below it (an open item).
-The registers at the ports were within 0.22 ns of their clock's mean arrival
-after the clock tree stage (run record *First full pass*, section Flow figures).
-The block's port budgets count from that mean arrival, so the chip balances its
-tree against the block's registers and reaches each block clock pin earlier
-than its own registers by about the mean insertion delay.
+=========== ======================== ========================
+Clock       Slow, min to max (ns)    Fast, min to max (ns)
+=========== ======================== ========================
+``clk_pix`` 3.936 to 5.311           1.695 to 2.383
+``pclk``    1.119 to 1.325           0.487 to 0.574
+``tck``     1.177 to 2.072           0.528 to 0.848
+=========== ======================== ========================
+
+At the slow corner the earliest ``clk_pix`` pin is bank 6's ``A_CLK`` and the
+latest that of ``u_control.u_mbist.bist_en_reg``; the ``tck`` spread comes
+from the TAP's inferred clock gates (``u_control.u_tap.instruction[2]_reg`` at
+1.177 ns, ``data_shift[14]_reg`` at 2.072 ns).
+
+The block's port budgets count from each clock's mean arrival at the block's
+registers, so the chip balances its tree against the block's registers and
+reaches each block clock pin earlier than its own registers by about the mean
+insertion delay.
 
 
 Resets
@@ -277,24 +284,27 @@ leaves them out.
 The supply pins are ``pg_pin`` groups, so the models' signal pins are the
 netlist's ports.
 
-The worst figures of each port group, from flat timing of the first pass with
-each input and output at 0 ns against its clock at the pin, no on-chip
-variation and the loads above (``make -C flow check-views``):
+The worst figures of each port group come from flat timing of the closing
+database with each input and output at 0 ns against its clock at the pin, no
+on-chip variation and the loads above.
+They are read from ``build/flow/views/flat_slow.timing`` and
+``flat_fast.timing``, written by ``make -C flow check-views`` (closing run,
+flow of commit ``28a51f4``):
 
-=================================== ========= ================ ================ ===============
-Ports                               Clock     Slow (ns)        Fast (ns)        Closing run
-=================================== ========= ================ ================ ===============
-``in_*`` setup / hold               clk_pix   -2.468 / 3.329   -1.228 / 1.513   *to be filled*
-APB inputs setup / hold             pclk      8.193 / 1.063    2.585 / 0.447    *to be filled*
-``tms``, ``tdi`` setup / hold       tck       0.654 / 0.950    0.180 / 0.466    *to be filled*
-``scan_in[6:0]`` setup / hold       clk_pix   -2.663 / 4.125   -1.316 / 1.757   *to be filled*
-``scan_in[7]`` setup / hold         pclk      0.138 / 0.031    -0.115 / 0.175   *to be filled*
-``out_*`` clock to output           clk_pix   5.145 to 5.282   2.238 to 2.292   *to be filled*
-APB outputs clock to output         pclk      2.219 to 3.047   0.955 to 1.198   *to be filled*
-``tdo`` clock to output             tck       2.458 to 2.570   1.039 to 1.076   *to be filled*
-``scan_out[6:0]`` clock to output   clk_pix   5.478 to 6.733   2.310 to 2.854   *to be filled*
-``scan_out[7]`` clock to output     pclk      3.146 to 3.346   1.255 to 1.329   *to be filled*
-=================================== ========= ================ ================ ===============
+=================================== ========= ================ ================
+Ports                               Clock     Slow (ns)        Fast (ns)
+=================================== ========= ================ ================
+``in_*`` setup / hold               clk_pix   -3.084 / 3.929   -1.474 / 1.812
+APB inputs setup / hold             pclk      6.081 / 0.565    1.994 / 0.301
+``tms``, ``tdi`` setup / hold       tck       2.208 / 0.504    0.678 / 0.261
+``scan_in[6:0]`` setup / hold       clk_pix   -2.721 / 3.942   -1.364 / 1.785
+``scan_in[7]`` setup / hold         pclk      -0.525 / 0.655   -0.284 / 0.332
+``out_*`` clock to output           clk_pix   5.465 to 5.658   2.391 to 2.459
+APB outputs clock to output         pclk      2.100 to 2.539   0.876 to 1.023
+``tdo`` clock to output             tck       2.687 to 2.723   1.118 to 1.131
+``scan_out[6:0]`` clock to output   clk_pix   6.372 to 7.041   2.641 to 2.893
+``scan_out[7]`` clock to output     pclk      2.931 to 3.144   1.134 to 1.210
+=================================== ========= ================ ================
 
 A positive setup is the time the data must arrive ahead of the clock edge at
 the pin, a positive hold the time it must stay after.
@@ -305,24 +315,29 @@ The model check holds every arc of both models to this flat timing: setup and
 hold within 20 ps, clock-to-output within 50 ps, and no arc on one side only.
 The wider tolerance at the outputs covers the model's loss of each output
 wire's resistance, since it lumps the wire's capacitance at the driver.
-In the first pass both models passed, with differences up to 7.9 ps at the
-inputs (``penable``) and up to 33 ps slow and 41 ps fast at the outputs
-(``scan_out[0]`` and ``scan_out[1]``, long port wires with no buffer).
-The check refuses a copy of the slow model whose hold at ``in_valid`` is 0.2 ns
-short (``make -C flow check-views-bad``).
+On the closing views both models passed with all 264 figures
+(``build/flow/views/check_slow.log`` and ``check_fast.log``).
+Setup and hold agree to under 0.1 ps, and clock-to-output to 1.8 ps at most
+(``prdata[0]`` at the slow corner).
+``make -C flow check-views-bad`` gives the check a copy of the slow model whose
+hold at ``in_valid`` is 0.2 ns short, and the check refused it on the closing
+views (``make signoff`` runs both).
 
 With the constraints' 5% derates, flat timing asks more than the models give.
 The chip must allow for this margin at the block's ports or time the block flat
-from its netlist, parasitics and constraints:
+from its netlist, parasitics and constraints.
+The margins are printed by ``make -C flow check-views`` in
+``build/flow/views/flat_slow.log`` and ``flat_fast.log`` (closing run, flow of
+commit ``28a51f4``):
 
-============================= ================== ================== ===============
-Figure                        Slow, first pass   Fast, first pass   Closing run
-============================= ================== ================== ===============
-input setup                   0.513 ns           0.184 ns           *to be filled*
-input hold                    0.329 ns           0.141 ns           *to be filled*
-clock to output, latest       0.337 ns later     0.143 ns later     *to be filled*
-clock to output, earliest     0.326 ns earlier   0.140 ns earlier   *to be filled*
-============================= ================== ================== ===============
+============================= ================== ==================
+Figure                        Slow               Fast
+============================= ================== ==================
+input setup                   0.394 ns           0.146 ns
+input hold                    0.336 ns           0.146 ns
+clock to output, latest       0.352 ns later     0.145 ns later
+clock to output, earliest     0.341 ns earlier   0.142 ns earlier
+============================= ================== ==================
 
 
 APB use
@@ -370,9 +385,10 @@ A memory test runs March C- on all twelve macros at once on ``clk_pix``:
 #. Load MBIST_CTRL and shift in 0, which clears DONE and readies the next test.
 #. Reload the tables and, with the next frame, the line buffers.
 
-A test takes 10 x 512 access cycles of ``clk_pix``; the routed netlist of the
-first pass showed DONE 5,387 ``clk_pix`` cycles after RUN was written
-(run record *Own checks*).
+A test takes 10 x 512 access cycles of ``clk_pix``; on the closing netlist DONE
+read 1 over the TAP 5,387 ``clk_pix`` cycles after RUN was written, with
+``A_BIST_EN`` high for 5,122 cycles (``make -C verify mbist``, run record
+*Workloads, MBIST, scan and reset on the closing database*).
 Writing RUN 0 or asserting ``trst_n`` during a test aborts it with DONE at 0.
 
 
@@ -383,28 +399,28 @@ Full scan covers every flip-flop except the TAP and its registers.
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``; chains 0 to 6 shift on
 ``clk_pix`` and chain 7 on ``pclk``, with no lock-up latches, and none ends on
 a synchronizer's first stage.
-The first pass has seven chains of 729 flip-flops and one of 334
-(run record *Own checks*).
 With ``test_mode`` at 1 and ``scan_en`` at 1 the chains shift; ``scan_en`` at 0
 captures.
 Outside test, ``scan_out`` shows the last flip-flop of each chain and toggles
 with the function.
 
-The chain list is generated by ``make -C verify chains``, and the table is
-filled from it:
+Chains from ``build/flow/7_gpl.chains``, the list that global placement writes
+as it stitches them (closing run, flow of commit ``28a51f4``):
 
-====== ========= ================ ================ ================
-Chain  Clock     Flip-flops       First flip-flop  Last flip-flop
-====== ========= ================ ================ ================
-0      clk_pix   *to be filled*   *to be filled*   *to be filled*
-1      clk_pix   *to be filled*   *to be filled*   *to be filled*
-2      clk_pix   *to be filled*   *to be filled*   *to be filled*
-3      clk_pix   *to be filled*   *to be filled*   *to be filled*
-4      clk_pix   *to be filled*   *to be filled*   *to be filled*
-5      clk_pix   *to be filled*   *to be filled*   *to be filled*
-6      clk_pix   *to be filled*   *to be filled*   *to be filled*
-7      pclk      *to be filled*   *to be filled*   *to be filled*
-====== ========= ================ ================ ================
+====== ========= ============ ============= ==============
+Chain  Clock     Flip-flops   Scan-in port  Scan-out port
+====== ========= ============ ============= ==============
+0      clk_pix   729          scan_in[0]    scan_out[0]
+1      clk_pix   729          scan_in[1]    scan_out[1]
+2      clk_pix   729          scan_in[2]    scan_out[2]
+3      clk_pix   729          scan_in[3]    scan_out[3]
+4      clk_pix   729          scan_in[4]    scan_out[4]
+5      clk_pix   729          scan_in[5]    scan_out[5]
+6      clk_pix   729          scan_in[6]    scan_out[6]
+7      pclk      334          scan_in[7]    scan_out[7]
+====== ========= ============ ============= ==============
+
+The chains hold 5,437 flip-flops in all.
 
 
 Power and IR
@@ -414,52 +430,44 @@ Power is at the typical corner (1.20 V, 25 C).
 Every figure rests on the SRAM's Liberty energies and, for IR, on its abstract,
 so all are estimates.
 
-============================ ==================================== ===================================== ===============
-Workload                     Power                                Run                                   Closing run
-============================ ==================================== ===================================== ===============
-full rate, bench workload    96.96 mW (macros 29.47, clock 24.20,  sign-off ``power``, first pass        *to be filled*
-                             leakage 0.02)
-full rate, own power bench   139.8 mW                              own check ``power``, first pass       *to be filled*
-quarter rate (1 pixel in 4)  34.1% of full rate, block             own check ``power``, first pass       *to be filled*
-idle (clock on, no pixels)   2.9% of full rate, standard cells     own check ``power``, first pass       *to be filled*
-============================ ==================================== ===================================== ===============
+The three workloads ran on the closing netlist with their own activity and the
+extracted parasitics (run record *Workloads, MBIST, scan and reset on the
+closing database*):
 
-The two full-rate figures differ in their activity: sign-off takes the
-testbench's workload stream, and the own power bench a flat test image with
-zero-delay activity and parasitics at the nominal corner
-(run record *Own checks*).
-At the bench workload's 96.96 mW the block draws about 81 mA from its feed
-points.
+======================= ============ ============ ============ ============= ===========
+Workload                Own check    Macros (mW)  Clock (mW)   Sign-off run  Worst drop
+                        total (mW)                             power (mW)    (sign-off)
+======================= ============ ============ ============ ============= ===========
+full rate               141.8        69.0         32.5         98.70         0.82%
+quarter rate (binned)   50.1         17.6         17.4         33.41         0.36%
+idle (clock running)    2.2          0.005        1.9          2.16          0.08%
+======================= ============ ============ ============ ============= ===========
 
-Static IR drop is measured with the twenty feed points as ideal sources:
-
-============================ ========================= ============================= ===============
-Workload                     Worst drop, either rail   Run                           Closing run
-============================ ========================= ============================= ===============
-full rate, bench workload    0.81% (9.71 mV)           sign-off ``ir``, first pass   *to be filled*
-quarter rate                 not run                   --                            *to be filled*
-idle                         not run                   --                            *to be filled*
-============================ ========================= ============================= ===============
+The own check measures 1,000 cycles of sustained stream and counts every
+enabled macro clock edge at the Liberty's energy; sign-off's run
+(``make workloads-ir``) averages the bench's whole frame, line-buffer fill
+included, and takes OpenSTA's macro power.
+Quarter-rate power is 35.3% of full load (at most 40%), and idle standard-cell
+power 3.0% (at most 15%).
+The worst drop lies in the middle of the central band.
+At 1.25 times the full-rate power the sign-off drop scales to 1.03%; scaled to
+1.25 times the sustained stream it would be about 1.47%, an estimate and not a
+run.
 
 The block's limit is 1.6% at the workload's own power (2% at 1.25 times it).
-The drop is largest in the middle of the central band, between the north and
-south feed points (``runs/ir_drop.png``).
 The chip's drop up to the feed points adds to the block's.
 
 
 Open items
 ----------
 
-* The block is not signed off. The first pass misses setup and hold in both
-  modes, the clock slew and port skew limits, slew and capacitance limits and
-  port buffers, and leaves route violations with their DRC and LVS markers and
-  antenna misses, each with its figure in the sign-off pending list.
-* The outline, pin positions and feed points change with the redrawn outline;
-  every *to be filled* figure comes from the closing run.
+The block is not signed off.
+The README and the list in ``signoff/pending`` give the open items, each with
+its figure.
+Beyond them, the views have these limits:
+
 * The models hold no on-chip variation, describe ``func`` mode alone, and lose
   each output wire's resistance.
 * The abstract has not yet been read by a chip-level route, and carries no
   antenna figures.
-* The share of the IR limit between the chip and the block is not set, and IR
-  at quarter rate and idle has not been run.
-* The scan chain table waits for ``make -C verify chains``.
+* The share of the IR limit between the chip and the block is not set.

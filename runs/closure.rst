@@ -184,3 +184,198 @@ Database            WNS (ns)   hold fast (ns) router     antenna
 detailed route      -0.732     -0.042         217        71
 ECO                 -1.062     -0.086         552        not read
 =================== ========== ============== ========== ==========
+
+Rebuild on a new build machine
+------------------------------
+
+The build folder did not survive a change of build machine, so the flow of
+commit ``f6e5e79`` was rebuilt from a clean build folder on 8 threads
+(``make -C flow gds views picture``).
+Placement, the tree and global route came out with the figures above
+(detailed placement +0.055 ns, tree -0.509 ns, ``mbist_busy_reg`` clocked
+3.737 ns earlier by its tap).
+
+Why the enable tap broke shift mode
+-----------------------------------
+
+Sign-off's ``clocks`` check holds every register on a port path within 3% of
+the period of its clock's mean arrival (1.2 ns in shift mode, whose period is
+40 ns), and in shift mode ``scan_en`` reaches every flop, so every flop is on a
+port path there.
+``mbist_busy_reg`` sits in the middle of a chain (its ``Q`` feeds the next
+flop's ``SCD`` through five hold buffers, read from the tree database), so it
+is no port register in ``func``, and the tap moved it 3.7 ns early: 3.79 ns of
+shift port skew and a recovery miss of -0.4 ns at its reset pin, from the reset
+synchronizer that is clocked with the leaves.
+``tap_enable_sources`` now lets no register come more than 0.9 ns ahead of its
+clock's mean (``shift_tap_window``).
+
+TopMetal1 at the pitch its wires can take
+-----------------------------------------
+
+TopMetal1 wires are 1.64 um wide at 1.64 um spacing, but the tracks, from the
+platform, are 2.28 um apart, so the global route counted twice the tracks over
+a macro row that wires can use side by side.
+A trial set its tracks at 3.28 um (all other changes below included).
+The global route lost a third of TopMetal1's resource (282,617 to 189,351),
+but its demand there fell from 27,823 to 3,759: wires went round the macro
+rows instead of over them, the total length rose from 4.965 to 5.394 m, and
+setup before repair fell from -1.313 to -3.456 ns (165 endpoints).
+The trial was stopped at global route and the tracks put back at 2.28 um.
+
+With the tracks back at 2.28 um, the other changes of that trial were judged
+at global route:
+
+* the outer channels (between an outer and an inner macro row) are a hard
+  placement blockage except a 40 um strip beside the outer row's pins
+  (``macro_channel_strip``), so that only the cells of the outer macros' nets
+  stand there;
+* ``scan_en``'s delay of each shift clock reaches the flops of both clocks
+  while the flow repairs, as in the shift constraints, so that hold repair
+  sees the ``pclk``-timed delay at the later ``clk_pix`` flops (the
+  ``-0.55 ns`` of 1,360 endpoints at the fast corner in sign-off);
+* slew and capacitance are repaired at global route with 20% margins, since
+  the detailed route runs longer and sign-off extracts at the slow corner's RC
+  extreme;
+* enable taps within the shift window: ``mbist_busy_reg`` (3.86 ns) and three
+  lanes' ``done_reg`` (1.0 to 1.6 ns) were left, ``row[0]`` and ``row[1]``
+  clocked 0.21 ns earlier.
+
+The tree stage gave -1.232 ns (13 endpoints), global route -0.639 ns
+(5 endpoints) with hold met (+0.100 ns fast, +0.195 ns slow), no overflow,
+TopMetal1 demand 24,898 against 27,823 and 4.915 m of wire against 4.965 m.
+The worst path at the tree was the root gate's enable: the last gate of the
+OR of the three requests, a ``NAND3B_1``, stood 535 um from the root gate and
+took 1.21 ns to drive the wire; repair had sized and buffered its fan-in but
+never that net.
+Every one of the 50 clock gates had its enable driver more than 150 um away.
+``drive_gate_enables`` now gives each such gate its ``GATE`` pin from a
+``BUF_8`` placed at the driver; on that tree, before any repair, the root
+gate's slack rose from -1.232 to -0.32 ns.
+
+The closing route
+-----------------
+
+With ``drive_gate_enables`` added (commit ``3156e3a``, on main ``28a51f4``),
+the flow was run from the tree on 8 threads in a build folder of its own:
+
+* tree stage: -0.281 ns (9 endpoints; the root gate's enable from a lane's
+  ``done_reg``, and the MBIST write data into line buffer 2), hold met;
+  ``mbist_busy_reg`` stays with the leaves;
+* global route: -0.751 ns before repair, -0.201 ns after (8 endpoints), hold
+  +0.100 ns fast and +0.144 ns slow, no overflow, TopMetal1 demand 23,892;
+* detailed route: 21,322, 5,900, 5,034, 677, 220, 155, 131, 28 and 14
+  violations after passes 0 to 8, against 217 on the earlier database.
+  After pass 3 the violations lay in the middle of the band (x 1,600 to
+  1,800 um, y 600 to 1,000 um) and no longer over the south inner row;
+  the 14 left are 10 there and 4 beside bank 7 (x 2,000 to 2,200 um,
+  y 200 to 400 um). Since the route is not clean, no antenna round followed,
+  and 65 nets are over the antenna ratio (71 before).
+* With the extracted parasitics the flow's report reads -0.988 ns
+  (42 endpoints) and hold met (+0.006 ns fast, +0.016 ns slow).
+  Every path under -0.1 ns but the root gate's enable (-0.686 ns, from
+  ``pixel_valid_reg``) runs from the frame phase register
+  ``u_frontend.u_frame.phase[0]_reg`` into the window former's tap registers:
+  a select that the repair had buffered with ``BUF_1`` and ``BUF_2`` cells,
+  whose wires the detailed route lengthened in the crowded middle of the band
+  (one ``BUF_1`` drives 234 fF in 1.40 ns). At global route that path was
+  within the -0.201 ns above.
+
+That ``phase`` select is the next thing to repair, on the routed database
+(the ECO stage) or by building its fan-out tree from strong buffers before
+the route; neither was run in this session.
+
+Sign-off of the closing route
+-----------------------------
+
+``signoff run signoff/nishio_bnr.toml -j 7 --record`` on that build folder
+(``runs/signoff.csv``) read:
+
+============= ====================================================================
+Check         Result
+============= ====================================================================
+slack         setup -1.639 ns ``func`` slow (88 endpoints, the ``phase[0]`` select
+              above); hold -0.032 ns slow in ``func`` and ``shift`` at one scan
+              input (``u_core.g_lane[3]`` ``weight_neighbour[11]`` ``SCD``); all
+              else met, ``shift`` hold at the fast corner included
+clocks        every item met; only the stale pending row failed
+electrical    33 slew misses at slow (worst 2.723 ns of 2.507), 7 capacitance
+              misses (worst 420.8 fF of 300 at bank 7's ``word[37]`` register)
+routing       14 router violations
+antenna       65 nets (worst 459.0 of 200)
+lvs           4 shorts at the router's violations
+ir, power     pass (0.82% at the workload's 98.70 mW)
+============= ====================================================================
+
+The flow's post-route report, with the parasitics that the detailed-route
+stage extracted with the kit's nominal rules, read -0.988 ns where sign-off
+read -1.639 ns on the same path: sign-off takes the slow corner at the
+extraction rules' capacitance times 1.12 (its note: the rules are nominal
+only), which the flow's report does not.
+For hold the flow read +0.016 ns at the slow corner and sign-off -0.032 ns
+at one endpoint; the cause of that difference was not traced.
+
+Clock report of the closing route
+---------------------------------
+
+An excerpt of ``build/flow/10_grt.gates.rpt``, written by
+``report_gate_groups`` (``flow/report_clocks.tcl``) at global route of the
+closing route: the late arrival (ns, slow corner, over the 5% derate) and the
+clock-pin slew (ns) of the registers below each clock port and each named
+gate, and each macro's ``A_CLK`` against the mean of the registers that take
+its read data.
+The 42 gates that synthesis inferred (``_682xx_``) are left out here; their
+registers lie at 1.470 to 2.315 ns (``pclk`` and ``tck``) or 5.192 to
+5.678 ns (``clk_pix``), with a spread of at most 0.306 ns and a slew of at most
+0.066 ns.
+
+::
+
+   gate or port                                  sinks      min     mean      max   spread     slew
+   clk_pix                                          32    5.574    5.637    5.778    0.204    0.076
+   pclk                                             28    1.627    1.639    1.666    0.039    0.088
+   tck                                              29    1.612    1.615    1.620    0.008    0.036
+   u_core.g_bank\[0\].u_bank.u_bank_gate.u_cell     67    5.207    5.256    5.467    0.260    0.070
+   u_core.g_bank\[1\].u_bank.u_bank_gate.u_cell     67    5.458    5.477    5.608    0.149    0.053
+   u_core.g_bank\[2\].u_bank.u_bank_gate.u_cell     67    5.331    5.350    5.508    0.177    0.073
+   u_core.g_bank\[3\].u_bank.u_bank_gate.u_cell     67    5.287    5.329    5.573    0.286    0.119
+   u_core.g_bank\[4\].u_bank.u_bank_gate.u_cell     67    5.608    5.618    5.633    0.025    0.039
+   u_core.g_bank\[5\].u_bank.u_bank_gate.u_cell     67    5.389    5.403    5.514    0.125    0.066
+   u_core.g_bank\[6\].u_bank.u_bank_gate.u_cell     67    5.394    5.441    5.502    0.108    0.044
+   u_core.g_bank\[7\].u_bank.u_bank_gate.u_cell     67    5.579    5.680    5.802    0.223    0.052
+   u_core.g_lane\[0\].u_lane.u_lane_gate.u_cell    248    5.022    5.213    5.259    0.237    0.133
+   u_core.g_lane\[0\].u_lane.u_window_gate.u_cell    115    5.479    5.498    5.527    0.048    0.070
+   u_core.g_lane\[1\].u_lane.u_lane_gate.u_cell    248    5.267    5.416    5.440    0.174    0.092
+   u_core.g_lane\[1\].u_lane.u_window_gate.u_cell    115    5.488    5.504    5.536    0.048    0.044
+   u_core.g_lane\[2\].u_lane.u_lane_gate.u_cell    248    5.180    5.337    5.361    0.181    0.110
+   u_core.g_lane\[2\].u_lane.u_window_gate.u_cell    115    5.568    5.579    5.597    0.029    0.051
+   u_core.g_lane\[3\].u_lane.u_lane_gate.u_cell    248    5.106    5.267    5.317    0.210    0.106
+   u_core.g_lane\[3\].u_lane.u_window_gate.u_cell    115    5.483    5.490    5.500    0.017    0.043
+   u_core.g_lane\[4\].u_lane.u_lane_gate.u_cell    248    5.255    5.440    5.478    0.223    0.133
+   u_core.g_lane\[4\].u_lane.u_window_gate.u_cell    115    5.559    5.585    5.720    0.161    0.058
+   u_core.g_lane\[5\].u_lane.u_lane_gate.u_cell    248    5.217    5.394    5.462    0.245    0.111
+   u_core.g_lane\[5\].u_lane.u_window_gate.u_cell    115    5.480    5.492    5.503    0.022    0.046
+   u_core.g_lane\[6\].u_lane.u_lane_gate.u_cell    248    5.281    5.422    5.459    0.178    0.111
+   u_core.g_lane\[6\].u_lane.u_window_gate.u_cell    115    5.480    5.496    5.511    0.031    0.045
+   u_core.g_lane\[7\].u_lane.u_lane_gate.u_cell    248    5.153    5.325    5.359    0.206    0.133
+   u_core.g_lane\[7\].u_lane.u_window_gate.u_cell    115    5.546    5.556    5.681    0.134    0.052
+   u_core.u_normalizer.u_normalizer_gate.u_cell    458    5.233    5.388    5.458    0.226    0.134
+   u_core.u_output_stage.u_output_gate.u_cell       30    5.463    5.479    5.626    0.163    0.074
+   u_core.u_table_gate.u_cell                       82    5.357    5.367    5.378    0.021    0.042
+   u_frontend.u_store.u_gate.u_cell                 10    5.240    5.313    5.423    0.183    0.078
+   u_frontend.u_window.u_gate.u_cell               242    5.338    5.500    5.534    0.196    0.065
+   u_root_gate.u_cell                               50    5.547    5.610    5.781    0.234    0.075
+   
+   macro                                                         A_CLK     slew  readers offset
+   u_core.g_bank[0].u_bank.u_sram.u_macro                        4.542    0.040    5.246 -0.704
+   u_core.g_bank[1].u_bank.u_sram.u_macro                        4.754    0.070    5.471 -0.717
+   u_core.g_bank[2].u_bank.u_sram.u_macro                        4.738    0.040    5.344 -0.606
+   u_core.g_bank[3].u_bank.u_sram.u_macro                        4.578    0.040    5.320 -0.742
+   u_core.g_bank[4].u_bank.u_sram.u_macro                        5.001    0.056    5.618 -0.617
+   u_core.g_bank[5].u_bank.u_sram.u_macro                        4.701    0.067    5.401 -0.700
+   u_core.g_bank[6].u_bank.u_sram.u_macro                        4.488    0.040    5.439 -0.952
+   u_core.g_bank[7].u_bank.u_sram.u_macro                        4.932    0.216    5.682 -0.750
+   u_frontend.u_store.g_buffer[0].u_buffer.u_sram.u_macro        4.420    0.042    5.283 -0.863
+   u_frontend.u_store.g_buffer[1].u_buffer.u_sram.u_macro        4.540    0.043    5.280 -0.740
+   u_frontend.u_store.g_buffer[2].u_buffer.u_sram.u_macro        4.641    0.045    5.290 -0.649
+   u_frontend.u_store.g_buffer[3].u_buffer.u_sram.u_macro        4.764    0.047    5.257 -0.494

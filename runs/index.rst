@@ -148,3 +148,63 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 217 router violations after pass 8
      - not recorded
      - ``closure.rst``
+   * - detailed route of the enable-tap tree, eight passes
+     - ``d12551e``
+     - detailed route
+     - -0.732
+     - not recorded
+     - -0.042 fast, +0.090 slow
+     - 0
+     - 217 router violations, 71 antenna nets
+     - not recorded
+     - ``closure.rst``
+   * - ECO stage on that route (reroute and one antenna round)
+     - ``f2ede4a``
+     - ECO
+     - -1.062
+     - not recorded
+     - -0.086 fast
+     - not read
+     - 552 router violations
+     - not recorded
+     - ``closure.rst``
+   * - rebuild of ``f6e5e79`` on a new build machine
+     - ``f6e5e79``
+     - views and picture
+     - -0.334 at global route
+     - -0.454 at global route
+     - +0.083 fast at global route
+     - 0 (18.0%)
+     - 217 router violations
+     - not recorded
+     - ``closure.rst``
+   * - TopMetal1 tracks at 3.28 um, trial
+     - scripts of ``3156e3a`` with 3.28 um tracks
+     - global route, stopped before repair
+     - -3.456 before repair
+     - -138.5 before repair
+     - not run
+     - 0 (20.6%)
+     - not run
+     - not recorded
+     - ``closure.rst``
+   * - outer channels kept, taps in the shift window, scan_en hold across clocks, route margins
+     - scripts of ``3156e3a`` without ``drive_gate_enables``
+     - global route
+     - -0.639
+     - -1.008
+     - +0.100 fast, +0.195 slow
+     - 0
+     - not run
+     - not recorded
+     - ``closure.rst``
+   * - closing route: enable buffers at their drivers added
+     - ``28a51f4`` (flow of ``3156e3a``)
+     - views, picture, sign-off
+     - -0.988 flow, -1.639 sign-off
+     - -20.44 flow
+     - +0.006 fast flow; -0.032 slow sign-off
+     - 0 (18.1%)
+     - 14 router violations, 65 antenna nets
+     - 56.3% utilization
+     - ``closure.rst``, ``signoff.csv``

@@ -36,6 +36,13 @@ quarter rate        at most 40% of full  30.0%             34.5%             34.
 idle cells          at most 15% of full  0.7%              3.1%              2.9%
 =================== ==================== ================= ================= =====================
 
+On the closing database (flow of commit ``28a51f4``, ``closure.rst``) the same
+checks gave: scan shift 7 x 729 and 1 x 334 flops with no flop off a chain,
+0 of 50 outputs unknown after reset, 98.4% of the flops behind clock gates,
+MBIST DONE after 5,387 cycles with no fail flag, utilization 56.3%, full-rate
+power 141.8 mW, quarter rate 35.3% and idle cells 3.0%; the details and the
+bad inputs of that run are in ``workloads.rst``.
+
 Each script refused its bad input in every run: swapped scan inputs in chain 3
 (the pattern arrived after 727 shifts), a cut reset on ``out_valid``, bypassed
 clock gates (0.0%), a stuck read bit in line buffer 2 (its fail flag set), a

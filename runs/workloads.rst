@@ -1,12 +1,14 @@
-Workloads on the first-pass routed database
-===========================================
+Workloads, MBIST, scan and reset on the closing database
+========================================================
 
-Every figure in this record comes from the routed database of the first full
-pass (flow of commit ``6427933``, ``first_pass.rst``), taken as a copy of its
-``build/flow`` (``final.odb``, ``final.def``, ``7_gpl.chains``) before the
-next route replaces it.
-It is a draft for that database: the same make targets are to be rerun on the
-new one, and its figures then replace these.
+Every figure in this record comes from the closing database: the routed
+design that the flow of commit ``28a51f4`` builds (``runs/closure.rst``,
+section The closing route), made on 8 threads in a build folder of its own
+from a checkout of commit ``3156e3a``, whose flow is the same.
+A ``make signoff`` from a clean checkout of ``28a51f4`` rebuilt the same final
+DEF, byte for byte.
+The own checks ran as ``make -C verify all bad`` and the three sign-off runs
+as ``make workloads-ir``, both on that build folder.
 
 Power of the three workloads
 ----------------------------
@@ -17,18 +19,16 @@ measures a window of 1,000 pixel clock cycles:
 
 - full rate: a valid pixel in every cycle of 256-pixel lines with the minimum
   blanking of 8 cycles, the window opening in the fifth line;
-- quarter rate: one valid pixel in four cycles;
+- quarter rate: one valid pixel in four cycles (the binned preview);
 - idle: the clock running, the tables loaded and the filter enabled, no valid
   pixel.
 
 OpenSTA reads each run's VCD with the kit's typical Liberty (1.20 V, 25 C) and
 the SPEF extracted from the database with the kit's nominal rules, which are
 the rules that sign-off uses.
-Every driven net carries parasitics: the 302 drivers left unannotated are the
-300 dummy loads of the clock tree builder, which have no output net, and the
-two unread ``paddr`` bits.
-Every pin of the design takes its activity from the VCD (177,688 pins, none
-unannotated).
+Every pin of the design takes its activity from the VCD (176,066 pins, none
+unannotated); 380 drivers have no parasitics, the tree builder's dummy loads,
+which have no output net, among them.
 
 OpenSTA weighs each ``when`` condition on a macro's ``A_CLK`` by the duty of
 each pin as if they were independent.
@@ -45,14 +45,15 @@ including their clock pins, and logic is every other standard cell.
 ======== ========== ========== ========== ========== ========== ====================================== ======
 Workload Total (mW) Macros     Clock      Registers  Logic      Ratio                                  Result
 ======== ========== ========== ========== ========== ========== ====================================== ======
-full     139.867    69.010     29.382     25.437     16.036     --                                     --
-quarter  47.677     17.624     14.640     9.732      5.682      34.1% of full, block (at most 40%)     pass
-idle     2.066      0.005      1.797      0.258      0.006      2.9% of full, cells (at most 15%)      pass
+full     141.753    69.010     32.456     25.269     15.018     --                                     --
+quarter  50.080     17.624     17.391     9.767      5.298      35.3% of full, block (at most 40%)     pass
+idle     2.161      0.005      1.890      0.260      0.006      3.0% of full, cells (at most 15%)      pass
 ======== ========== ========== ========== ========== ========== ====================================== ======
 
 Both ratios are met.
+The idle ratio compares the standard cells alone (2.156 mW against 72.743 mW).
 With OpenSTA's own macro figures (62.19 mW at full rate, 2.24 mW at quarter
-rate) the quarter-rate ratio would read 24.3%.
+rate) the quarter-rate ratio would read 25.7%.
 At idle almost all that is left is the clock tree up to the root gates.
 
 Sign-off's power and IR drop for each workload
@@ -60,47 +61,45 @@ Sign-off's power and IR drop for each workload
 
 ``make workloads-ir`` runs ``signoff run signoff/nishio_bnr.toml --only
 power,ir`` three times, one after another on 3 cores, each with its own
-``--out`` folder.
+``--out`` folder (``build/signoff/ir_workload``, ``ir_quarter``, ``ir_idle``).
 The configuration's ``[vars]`` select the bench run (``workload``) and the
 pair of FIGUREs around its window (``window``): ``stream_start_ns`` to
 ``stream_end_ns`` for ``test=workload`` and ``test=quarter``, and
 ``idle_start_ns`` to ``idle_end_ns`` for ``test=idle``.
 With no ``-D`` the default run reads what it read before.
 ``make ir-maps`` then draws each run's map (``flow/ir_picture.py``) beside its
-reports and writes the table below.
+reports and writes the table below; the maps are ``ir_workload.png``,
+``ir_quarter.png`` and ``ir_idle.png`` beside this record.
 
 ============= ========== ============== ============== ===== ===========
 Run           Power (mW) VDD drop       VSS drop       Limit Sign-off ir
 ============= ========== ============== ============== ===== ===========
-test=workload 96.96      9.71 mV, 0.81% 8.91 mV, 0.74% 1.6%  pass
-test=quarter  31.34      4.21 mV, 0.35% 4.12 mV, 0.34% 1.6%  pass
-test=idle     2.07       1.51 mV, 0.13% 1.51 mV, 0.13% 1.6%  pass
+test=workload 98.70      9.88 mV, 0.82% 9.55 mV, 0.80% 1.6%  pass
+test=quarter  33.41      4.08 mV, 0.34% 4.33 mV, 0.36% 1.6%  pass
+test=idle     2.16       0.78 mV, 0.07% 0.94 mV, 0.08% 1.6%  pass
 ============= ========== ============== ============== ===== ===========
 
 Sign-off's split of the same runs, in mW:
 
-============= ====== ====== ========== ============= =====================
-Run           Clock  Macros Sequential Combinational Window
-============= ====== ====== ========== ============= =====================
-test=workload 24.20  29.47  25.20      18.08         164,512 to 272,944 ns
-test=quarter  13.00  1.63   9.99       6.72          164,470 to 206,784 ns
-test=idle     1.80   0.005  0.26       0.006         167,426 to 192,675 ns
-============= ====== ====== ========== ============= =====================
+============= ====== ====== ========== =============
+Run           Clock  Macros Sequential Combinational
+============= ====== ====== ========== =============
+test=workload 27.11  29.47  25.02      17.10
+test=quarter  15.49  1.63   10.00      6.30
+test=idle     1.89   0.005  0.26       0.006
+============= ====== ====== ========== =============
 
 The locked limit of 1.6% applies at the workload's own power and stands for
 the specification's 2% at 1.25 times that power.
-At full rate the worst drop is 0.81% on VDD (``delaybuf_224_clk_pix`` at
-1,492.6, 740.4 um, in the middle of the central band), or 1.01% at 1.25
-times, taking the drop as linear in the current.
+At full rate the worst drop is 0.82% (9.88 mV) on VDD, or 1.03% at 1.25 times,
+taking the drop as linear in the current; the map puts it in the middle of the
+central band, where the logic stands.
 Sign-off's window of ``test=workload`` holds the whole bench frame of six
 lines, including the two lines that fill the line buffers before the lanes
-start, so it averages 96.96 mW, while the sustained stream of the own check
-draws 139.87 mW.
-Scaled linearly, 1.25 times the sustained stream would give about 1.46%, which
+start, so it averages 98.70 mW, while the sustained stream of the own check
+draws 141.75 mW.
+Scaled linearly, 1.25 times the sustained stream would give about 1.47%, which
 is an estimate and not a run.
-At quarter rate and idle the worst node is the ``pclk`` tree buffer
-``clkbuf_1_0_1_pclk`` (1,773.1, 510.6 um), placed in the narrow channel
-between two macros of the south inner row.
 
 Macro enables and clock gates
 -----------------------------
@@ -139,6 +138,8 @@ MBIST through the TAP       pass with the kit's model: DONE 5,387 pixel clock cy
                             cycles, 5,120 BIST accesses at each of the 12 macros (March C-,
                             10 x 512), fail flags 0x000, every ``A_BIST_EN`` edge clear of
                             accesses
+MBIST with a faulty model   fails: read bit 17 of line buffer 2 stuck at 1 sets fail flags
+                            0x400
 scan shift                  7 chains of 729 flops and 1 of 334, each pattern arriving after
                             its chain's length, no scan flop off a chain
 four-state reset            50 of 50 outputs unknown before reset, 0 after
@@ -203,21 +204,9 @@ The first writes ``build/own/final/power/summary.rst`` (the power table) and
 For a database elsewhere, ``make -C verify DB=... CHAINS=... all bad`` and
 ``make DEF=... ir-maps`` take its paths.
 
-Not run, and limits of these figures
-------------------------------------
+Limits of these figures
+-----------------------
 
-- Sign-off reads ``files.odb``, which is a fixed path, and ``-D`` sets only
-  ``[vars]``, so it cannot be pointed at another database from the command
-  line.
-  The three sign-off runs were made from a copy of the committed tree with
-  these changes applied, under ``build/own/snapshot``, whose ``build/flow``
-  links to the copied database; the default run was not touched.
-  A first set, made from the working tree, was discarded because the
-  configuration's feed points changed between its runs (the idle run used
-  another grid's points).
-- The own checks ran from the working tree, whose ``func`` SDC differed from
-  the committed one only in the targets of two exceptions, which power does
-  not read.
 - All power figures are estimates: activity without cell delays and so
   without glitch power, a flat test image in the own runs, and the kit's
   typical-only SRAM Liberty.
