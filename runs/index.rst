@@ -208,3 +208,23 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 14 router violations, 65 antenna nets
      - 56.3% utilization
      - ``closure.rst``, ``signoff.csv``
+   * - ``make signoff`` from a clean checkout, timed (12,394 s)
+     - ``28a51f4``
+     - sign-off, SIGNOFF FAIL
+     - -1.639 sign-off
+     - not recorded
+     - -0.032 slow sign-off
+     - 0
+     - 14 router violations, 8 DRC markers
+     - 56.3% utilization
+     - ``release.rst``
+   * - ``signoff run --release`` on the closing build
+     - ``28a51f4``
+     - sign-off, SIGNOFF FAIL
+     - -1.639
+     - not recorded
+     - -0.032 slow
+     - 0
+     - 14 router violations, 8 DRC markers
+     - 56.3% utilization
+     - ``release.rst``

@@ -1,0 +1,104 @@
+Release 1.0
+===========
+
+Release 1.0 of ``nishio_bnr`` goes out from the closing database, the best
+routed design so far, and it is **not signed off**: the misses listed in
+``signoff/pending`` remain, each with its figure, its cause and the attempts
+made (``closure.rst``).
+
+Source
+------
+
+- Flow, constraints, RTL and sign-off configuration: commit ``28a51f4``
+  (its flow is that of ``3156e3a``); the commit that adds this record changes
+  only records, the pending list, ``runs/signoff.csv``, pictures and documents.
+- Database: ``build/flow/final.odb`` and ``final.def`` as the flow of
+  ``28a51f4`` builds them on 8 threads.
+  Two builds were made: one in a build folder of its own from a checkout of
+  ``3156e3a`` (the closing run's), and one by ``make signoff`` from a clean
+  checkout of ``28a51f4``.
+  Their final DEFs are identical (MD5 ``6a1a130ab7ff9e726d6fba159a0ce7cd``).
+
+Runs
+----
+
+=============================================== =========================== ==============================
+Run                                             Verdict                     Notes
+=============================================== =========================== ==============================
+``make signoff``, clean checkout of             SIGNOFF FAIL, after         started 11:08, ended 14:35
+``28a51f4``, 8 threads                          12,394 s (3 h 27 min)       UTC; failed: ``clocks`` (the
+                                                                            stale pending row) and
+                                                                            ``record`` (that commit's
+                                                                            first-pass figures); open:
+                                                                            slack, electrical, routing,
+                                                                            antenna, drc, lvs; make then
+                                                                            stopped before the IR picture
+                                                                            and the workload runs; the
+                                                                            model check passed and all 11
+                                                                            bad inputs were refused
+``signoff run ... -j 7 --record`` on the        SIGNOFF FAIL                failed: ``clocks``, only on
+closing build (``runs/signoff.csv``)                                        its pending row, which
+                                                                            nothing failed under any more;
+                                                                            open: slack, electrical,
+                                                                            routing, antenna, drc, lvs
+``signoff run ... --only clocks`` with the      SIGNOFF PARTIAL             22 of 22 items of ``clocks``
+updated pending list                                                        passed with the pending list
+                                                                            of this record's commit
+``signoff run ... -j 6 --release`` on the       SIGNOFF FAIL                the release bars, under which
+closing build, once                                                         nothing may be open: failed
+                                                                            slack, electrical, routing,
+                                                                            antenna, drc, lvs, clocks
+                                                                            (its stale pending row) and
+                                                                            record (against the figures
+                                                                            of the earlier run, which the
+                                                                            closing run replaced while it
+                                                                            ran)
+=============================================== =========================== ==============================
+
+The closing run's open items, as listed in ``signoff/pending``:
+setup in ``func`` at the slow corner -1.639 ns (88 endpoints) and hold
+-0.032 ns at one scan input, 33 slew and 7 capacitance misses at the slow
+corner, 14 router violations with 8 DRC markers and 4 LVS shorts at them, and
+65 nets over the antenna ratio.
+Everything else passed: lock, design, size, structure, placement, bench,
+grid, equiv, macros, crossings, coverage, parasitics, corners, constrained,
+clocks (every item), gatesim, exceptions, sdc, power, ir, rtl, mutants and
+goals.
+
+Views delivered
+---------------
+
+``make -C flow views`` builds them in ``build/flow``; none is committed.
+Sizes and MD5 sums are those of the closing build.
+
+=============================== ============ ================================ ========================================
+File                            Bytes        MD5                              Clean-checkout build
+=============================== ============ ================================ ========================================
+``final.gds``                   69,324,096   f3a44e5f52917ec875e45395cfde238b differs in 1,302 bytes within the first
+                                                                              0.9 MB, where the records carry their
+                                                                              write dates; not compared further
+``views/nishio_bnr.lef``        23,588       97ebdf3e1d4cef820fa73ff0bdbe85bc same
+``views/nishio_bnr.v``          6,838,047    53ba1857330fe758ab4878186990495c same
+``views/nishio_bnr_func.sdc``   175,018      7f36e8f17156ea2da301cf0b06e1d5e1 same
+``views/nishio_bnr_shift.sdc``  174,916      2f70d73611cf5b9d786e50163e55495d same
+``views/nishio_bnr_slow.lib``   106,792      1337b70ccfd8a0f034bb21f7e883ff79 same
+``views/nishio_bnr_fast.lib``   106,778      03ab34758ad1fa4b24e218dfd6b5abab same
+``views/nishio_bnr_slow.spef``  56,693,252   71998c329fbecc1aa377d6662234d39b differs in its ``*DATE`` line only
+``views/nishio_bnr_fast.spef``  56,730,306   e955dfdf993888af74a8d48c1aec75ab differs in its ``*DATE`` line only
+=============================== ============ ================================ ========================================
+
+The models passed their check against flat timing of the routed block at both
+corners (264 figures each, within 1.8 ps), and the check refused a slow model
+whose hold at ``in_valid`` was 0.2 ns short (``make -C flow check-views
+check-views-bad``).
+``doc/integration.rst`` describes the views and the block for the chip team.
+
+Own checks on the released netlist
+----------------------------------
+
+From ``workloads.rst``: MBIST of all twelve macros through the TAP passes in
+5,387 ``clk_pix`` cycles and flags a faulty model (0x400); all eight scan
+chains shift at their lengths; no output is unknown after reset; 98.4% of the
+flops are behind clock gates; no macro is enabled without an access; idle cell
+power is 3.0% and quarter-rate power 35.3% of full load; static IR drop is
+0.82%, 0.36% and 0.08% for the three workloads.

@@ -13,80 +13,96 @@ buffers hold the window's lines; a TAP runs memory BIST on all twelve macros.
 
 ![routed layout](runs/layout.png)
 
-The picture shows the cells and macros of the routed design of the first full
-pass (drawn by `flow/picture.py` from the final DEF; see `runs/first_pass.rst`):
-four rows of three SRAM macros, the lanes and crossbar in the central band with
-the pixel stream entering at mid-height on the west edge, the line-store and
-bank-6/7 registers in the channels between the macro rows, and the normalizer,
-APB slave, TAP and MBIST at the east end.
-`runs/ir_drop.png` is the static IR drop map of the same run.
+The picture shows the cells and macros of the closing run's routed design
+(drawn by `flow/picture.py` from the final DEF of the flow of commit
+`28a51f4`): a 2:1 die with four rows of
+three SRAM macros, the lanes and crossbar in the central band with the pixel
+stream entering at mid-height on the west edge, the registers of the outer
+macros in the channels between the rows, and the normalizer, APB slave, TAP
+and MBIST at the east end.
 
 ## Targets and results
 
-Figures name the run that made them; "first pass" is the full
-`signoff run signoff/nishio_bnr.toml` on the routed layout of commit
-`6427933` (`runs/first_pass.rst`, `runs/signoff.csv`).
-The block is **not signed off**: the first pass ends SIGNOFF FAIL, with the
-misses listed in `signoff/pending` and below.
-The block is flat, so sign-off's timing is its flat timing; there is no
-partition whose views would stand in for it.
+Figures name the run that made them.
+"Closing run" is `signoff run signoff/nishio_bnr.toml --record` on the routed
+design of the flow of commit `28a51f4` (`runs/closure.rst`, section The
+closing route; figures in `runs/signoff.csv`); "own checks" are
+`make -C verify all bad` and `make workloads-ir` on the same database
+(`runs/workloads.rst`).
+The block is flat, so sign-off's timing is its flat timing.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| throughput | 1,000 pixels per 1,000 cycles | 1,000 | bench `test=workload`, first pass |
-| latency | constant, at most 27 cycles | 23 in every run, spread 0 | bench, all runs, first pass |
+| throughput | 1,000 pixels per 1,000 cycles | 1,000 | closing run, bench `test=workload` |
+| latency | constant, at most 27 cycles | 23 in every run | closing run, bench |
 | lane count | 8 or 12, nearer 32,000 cells, 12 only under 35,000 | 8 (36,734 cells; 12 lanes give 52,620) | `runs/lane_count.rst` |
-| cells | 64,000 (locked); about 32,000 estimated | 41,693 synthesized; 52,069 placed with the tree, repair buffers and diodes | first pass |
-| bench on RTL and netlists | every run passes | 12 of 12 on the RTL, the synthesized and the routed netlist, from four starts | first pass `bench`, `gatesim` |
-| coverage | 90% of lines and of branches | 99.18% and 98.58% | first pass; also in CI |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | first pass |
-| equivalence | routed netlist equals synthesis and RTL | pass | first pass `equiv`, `rtl` |
-| constraints, crossings, structure | as the specification | pass | first pass |
-| setup, `func`, slow corner | slack at least 0 | -2.061 ns, 48 of 12,815 endpoints (clock-gate enables and macro inputs) | first pass `slack` |
-| hold, `func` | slack at least 0 | -0.656 ns slow, -0.342 ns typical, -0.158 ns fast | first pass `slack` |
-| `shift` mode timing | slack at least 0 | misses in recovery, removal, setup and hold (worst -21.5 ns setup) | first pass `slack` |
-| clocks | slew 150 ps at typical, port registers within the window | 593.6 ps; port skew 1.98 ns in `shift` | first pass `clocks` |
-| electrical | Liberty and SDC limits | 135 slew and 47 capacitance misses at the slow corner; 45 ports without a buffer | first pass `electrical` |
-| routing | no router violation, no open or short | 15 router violations, 10 shorts, no open | first pass `routing` |
-| antennas | none | 77 nets over the ratio (worst 458.7 of 200) | first pass `antenna` |
-| DRC | no marker | 7 markers (TM1.b 6, TV1.a 1), all at the route violations | first pass `drc` |
-| LVS | clean | 10 shorts, all from routing violations; opens, ports and devices clean | first pass `lvs` |
-| IR drop | at most 1.6% at the workload's power | 0.81% (9.7 mV) | first pass `ir`, `runs/ir_drop.png` |
-| power (workload) | -- | 97.0 mW at the typical corner (macros 29.5 mW, clock 24.2 mW) | first pass `power` |
-| flops behind clock gates | at least 90% | 98.4% | own check, routed netlist |
-| idle cell power | at most 15% of full load | 2.9% | own check, routed netlist, extracted parasitics |
-| quarter-rate power | at most 40% of full load | 34.1% | own check, routed netlist, extracted parasitics |
-| scan, reset, MBIST on the routed netlist | chains at their length, no unknown output, MBIST passes and fails on a fault | pass: 7 x 729 and 1 x 334 flops, 0 of 50 outputs unknown, MBIST done after 5,387 cycles with no fail flag | own checks, `runs/own_checks.rst` |
-| utilization | 53% at the outline | 56.3% of the core after tree, repair and hold buffers (53.0% synthesized) | own check and first pass `placement` |
+| bench on RTL and netlists | every run passes | 12 of 12 on the RTL, the synthesized and the routed netlist | closing run `bench`, `gatesim` |
+| coverage | 90% of lines and of branches | pass | closing run `coverage`; also in CI |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (one proof undecided, `runs/mutants_variance.rst`), 18 of 20 | closing run `mutants` |
+| equivalence | routed netlist equals synthesis and RTL | pass | closing run `equiv`, `rtl` |
+| constraints, crossings, structure, exceptions | as the specification | pass | closing run |
+| outline | 2:1 die, 5.095 to 5.150 mm2 | 3,205.44 x 1,602.72 um, 5.137 mm2 | closing run `size`, `goals` |
+| setup, `func`, slow corner | slack at least 0 | -1.639 ns, 88 of 12,815 endpoints (frame phase select into the window former; root gate's enable) | closing run `slack` |
+| hold, both modes | slack at least 0 | -0.032 ns at the slow corner, one scan input; typical and fast met | closing run `slack` |
+| `shift` mode setup, recovery, removal | slack at least 0 | met | closing run `slack` |
+| clocks | slew 150 ps at typical, port registers within the window | pass | closing run `clocks` |
+| electrical | Liberty and SDC limits | 33 slew and 7 capacitance misses at the slow corner (worst 2.723 ns of 2.507; 420.8 fF of 300) | closing run `electrical` |
+| routing | no router violation, no open or short | 14 router violations (217 before this route) | closing run `routing` |
+| antennas | none | 65 nets over the ratio (worst 459.0 of 200) | closing run `antenna` |
+| DRC | no marker | 8 markers (M2.b 3, M4.b 1, TM1.b 4), all at the router's violations | closing run `drc` |
+| LVS | clean | 4 shorts at the router's violations; opens, ports and devices clean | closing run `lvs` |
+| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% (9.88 mV) at full rate, 1.03% scaled to 1.25 times; 0.36% quarter rate; 0.08% idle | own checks, `make workloads-ir`; `runs/ir_workload.png` |
+| power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks |
+| flops behind clock gates | at least 90% | 98.4% | own checks, routed netlist |
+| idle cell power | at most 15% of full load | 3.0% | own checks, routed netlist, extracted parasitics |
+| quarter-rate power | at most 40% of full load | 35.3% | own checks, routed netlist, extracted parasitics |
+| macro enables | no macro enabled without an access | none at full and quarter rate | own checks |
+| MBIST, scan, reset on the routed netlist | MBIST passes and fails on a fault; chains at their length; no unknown output | MBIST DONE after 5,387 cycles, no fail flag, faulty model flagged (0x400); 7 x 729 and 1 x 334 flops; 0 of 50 outputs unknown | own checks |
+| timing models | within 20 ps (50 ps clock to output) of flat timing | within 1.8 ps at both corners; a spoiled model refused | `make -C flow check-views check-views-bad` |
+| utilization | 53% at the outline | 56.3% of the core after tree, repair and hold buffers (52.8% synthesized) | own checks |
 
 ## Status
 
-**RTL freeze** is declared with this commit: the RTL has not changed since
-commit `0f4a033`, and the first full pass called for no RTL change (its one
-functional finding, the test enable of the inferred register clock gates, was in
-synthesis).
-The outline derived from the frozen RTL's measured area (core
-3,070.08 x 1,542.24 um, die 3,150.72 x 1,625.40 um, 53.0%) is in the
-specification's Physical outline section and is adopted by the floorplan.
-Later RTL changes need a reason from a report, a review or a failing test.
+**Release 1.0 is not signed off.**
+The closing run ended SIGNOFF FAIL: the items below are open, each with its
+figure and the attempts made in `signoff/pending`, and `clocks` failed only on
+its pending row, under which nothing failed any more; with the row removed,
+`signoff run --only clocks` passes all 22 items.
+The release run (`signoff run --release`, once) ended SIGNOFF FAIL on the same
+open items (`runs/release.rst`).
+The hand-off views are built from this database (`make -C flow views`) and
+their timing models pass their check; `doc/integration.rst` gives the chip
+team the outline, pins, feed points, clocks, resets, constraints, test and
+power of this database.
 
-Closed:
-the specification, interface and review table (`doc/`), the bit-exact model,
-the RTL with 8 lanes (frozen), the self-checking bench (12 runs), the
-constraints for `func` and `shift`, the flow from synthesis to GDS and
-hand-off views (abstract, netlist, SDC, Liberty and SPEF at the slow and fast
-corners) with its floorplan, macro, pin, scan, grid, clock, routing and picture
-scripts and the checks that refuse seven spoiled inputs, the project's own
-checks on the routed netlist (scan shift, four-state reset, clock-gate share,
-MBIST through the TAP with a watch on every macro's `A_BIST_EN`, utilization,
-power ratios), each refusing its bad input, coverage in CI, and the full
-sign-off run.
+Open, in `signoff/pending`:
 
-Open, each with its row and figure in `signoff/pending`:
-timing in both modes, clock slew and port skew, electrical limits, routing,
-antennas, DRC and LVS (all from the remaining route violations and the missing
-post-route repair); the causes found so far are listed in
-`runs/first_pass.rst`.
+- setup in `func` at the slow corner, -1.639 ns: the frame phase register's
+  select into the window former, which the detailed route lengthened in the
+  crowded middle of the band (-0.201 ns at global route), and the root gate's
+  enable, launched at the leaves 4.4 ns after the root gate's own clock;
+  hold -0.032 ns at one scan input at the slow corner. No repair runs on the
+  routed database in the chain (the ECO stage's trial made the route worse).
+- electrical: 33 slew and 7 capacitance misses at the slow corner, on wires
+  that the detailed route made longer than the global route that the last
+  repair saw.
+- routing: 14 router violations after the eight-pass cap, in the middle of
+  the band and beside bank 7; LVS counts 4 shorts and DRC 8 markers there.
+- antennas: 65 nets, since the post-route antenna rounds run only on a clean
+  route.
+
+Closed in this round: the 2:1 outline, the clock structure (a tree below every
+gate, macro clocks from their own channel, clock slew and port windows in both
+modes), the shift constraints (exceptions that name only their paths, resets
+held by the tester, TAP gates without a test enable), hold in `shift` at the
+fast and typical corners (`scan_en` into the later `clk_pix` flops), the crossing of the south inner macro row (217 router violations to
+14), sign-off's power and IR for three workloads, MBIST, scan and reset on the
+routed netlist, the hand-off views with their model check, and the
+integration notes.
+A `make signoff` from a clean checkout of `28a51f4` took 3 h 27 min and ended
+SIGNOFF FAIL: besides the open items, `clocks` failed on the stale pending row
+and `record` on the first pass's figures, both of which that commit still
+carried; see `runs/release.rst`.
 
 ## Use
 
@@ -95,30 +111,36 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
-the RTL, the flow through detailed placement with its checks and bad-input
-cases, and `signoff run --early` on the placed database, in about 18 minutes on
-4 threads.
+the RTL, the flow through detailed placement with its checks and their eight
+bad-input cases, and `signoff run --early` on the placed database; on a clean
+clone with 4 sign-off threads it took 16 min alone and 28 min for commit
+`28a51f4` beside other runs.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
-the hand-off views and the layout picture, the project's own checks on the
+the hand-off views and the layout picture, the timing models' check against
+flat timing of the routed block with its bad input
+(`make -C flow check-views check-views-bad`), the project's own checks on the
 routed database with their bad inputs (`make verify`, `make verify-bad`), the
-full `signoff run signoff/nishio_bnr.toml`, and the IR drop picture
-(`make ir-picture`).
-On 8 threads the flow took about 70 min in the first pass (synthesis to
-placement about 10 min, clock tree 6 min, then global route, detailed route,
-final, GDS, views and picture 53 min), the own checks 10 min and the sign-off
-run 50 min, most of it the DRC deck's extra rules; these were separate runs, not
-one timed `make signoff`.
+full `signoff run signoff/nishio_bnr.toml`, and then, only when sign-off ends
+PASS or OPEN, the IR drop picture and sign-off's power and IR run for each of
+the three workloads (`make ir-picture workloads-ir`).
+On 8 threads, a `make signoff` from a clean checkout of commit `28a51f4`
+(flow, views, model check, own checks, sign-off) took 3 h 27 min (12,394 s) and
+ended SIGNOFF FAIL, so make stopped before the IR picture and the workload runs
+(`runs/release.rst`); it shared the machine with another flow and three other
+sign-off runs, and its DRC alone took 83 min.
 
-Other targets: `make bench`, `make place`, `make check`, `make early`, and
-`make -C flow <stage>` for one stage of the flow (`synth`, `floorplan`, `macros`,
-`pins`, `scan`, `pdn`, `gpl`, `dpl`, `cts`, `grt`, `drt`, `eco`, `final`, `gds`,
+Other targets: `make bench`, `make place`, `make check`, `make early`,
+`make sources` (sign-off's feed points from the grid), and `make -C flow
+<stage>` for one stage of the flow (`synth`, `floorplan`, `macros`, `pins`,
+`scan`, `pdn`, `gpl`, `dpl`, `cts`, `grt`, `drt`, `eco`, `final`, `gds`,
 `views`, `picture`).
-A stage reruns only when the content of its inputs changes.
-The ECO stage (`flow/eco.tcl`) is not in the chain yet: its only trial ended in
-congestion in the incremental global route.
-The router's passes are capped at eight, so a route that does not come clean
-still reaches sign-off, which counts what is left.
+A stage reruns when the content of one of its inputs changes, or when its
+stamp is newer than its database.
+The router's passes are capped at eight in the detailed-route stage, so a route
+that does not come clean still reaches sign-off, which counts what is left.
+The ECO stage (`make -C flow eco`) is out of the chain: its trial on an earlier
+route made the route and the timing worse (`runs/closure.rst`).
 
 ## Tools
 
@@ -133,13 +155,13 @@ place.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration manual |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking testbench, local model of the clock gate |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, and the flow's checks |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, the flow's checks and the timing-model check |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `runs/` | run table and run records |
-| `verify/` | the project's own checks on the netlist and database: scan shift, reset, clock gating, MBIST, utilization, power ratios |
+| `runs/` | run table, run records, sign-off figures, layout and IR pictures |
+| `verify/` | the project's own checks on the netlist and database: scan shift, reset, clock gating, MBIST, macro enables, chain list, utilization, power of three workloads |
 | `tests/cases/` | inputs the checks are shown failing on |
