@@ -36,6 +36,7 @@ The block is flat, so sign-off's timing is its flat timing.
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 | closing run, bench `test=workload` |
 | latency | constant, at most 27 cycles | 23 in every run | closing run, bench |
 | lane count | 8 or 12, nearer 32,000 cells, 12 only under 35,000 | 8 (36,734 cells; 12 lanes give 52,620) | `runs/lane_count.rst` |
+| cells | 64,000 (locked); about 32,000 estimated | 41,695 synthesized | closing run `size` |
 | bench on RTL and netlists | every run passes | 12 of 12 on the RTL, the synthesized and the routed netlist | closing run `bench`, `gatesim` |
 | coverage | 90% of lines and of branches | pass | closing run `coverage`; also in CI |
 | mutants | 26 of 30, 14 of 20 in control | 26 of 30 (one proof undecided, `runs/mutants_variance.rst`), 18 of 20 | closing run `mutants` |
@@ -45,7 +46,7 @@ The block is flat, so sign-off's timing is its flat timing.
 | setup, `func`, slow corner | slack at least 0 | -1.639 ns, 88 of 12,815 endpoints (frame phase select into the window former; root gate's enable) | closing run `slack` |
 | hold, both modes | slack at least 0 | -0.032 ns at the slow corner, one scan input; typical and fast met | closing run `slack` |
 | `shift` mode setup, recovery, removal | slack at least 0 | met | closing run `slack` |
-| clocks | slew 150 ps at typical, port registers within the window | pass | closing run `clocks` |
+| clocks | slew 150 ps at typical, port registers within the window | every item met; the check failed only on its stale pending row, and passes 22 of 22 without it | closing run `clocks`; `--only clocks` (`runs/release.rst`) |
 | electrical | Liberty and SDC limits | 33 slew and 7 capacitance misses at the slow corner (worst 2.723 ns of 2.507; 420.8 fF of 300) | closing run `electrical` |
 | routing | no router violation, no open or short | 14 router violations (217 before this route) | closing run `routing` |
 | antennas | none | 65 nets over the ratio (worst 459.0 of 200) | closing run `antenna` |
