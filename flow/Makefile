@@ -26,15 +26,14 @@ PDN_IN := $(BUILD)/5_scan.odb $(call source,flow/pdn.tcl) $(SHARED)
 GPL_IN := $(BUILD)/6_pdn.odb $(call source,flow/global_place.tcl flow/stitch.tcl) $(SDC) $(SHARED)
 DPL_IN := $(BUILD)/7_gpl.odb $(call source,flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(SHARED)
 
-# The routed database that the final stage takes, the last ECO when there is one. The ECO stage is out of the
-# chain: its reroute after the repairs and a round of antenna diodes left 552 router violations where the detailed
-# route had left 217, and setup at -1.062 ns against -0.732 ns.
-FINAL_SOURCE := 11_drt
+# The routed database that the final stage takes: the ECO stage's, which repairs on the detailed route's extracted
+# parasitics by sizing up and routes again only the nets it touched.
+FINAL_SOURCE := 12_eco
 REPORTS := $(call source,flow/report_timing.tcl flow/report_clocks.tcl)
 CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl) $(REPORTS) $(SDC) $(SHARED)
 GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl) $(REPORTS) $(SDC) $(SHARED)
-DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl) $(REPORTS) $(SDC) $(SHARED)
-ECO_IN := $(BUILD)/11_drt.odb $(BUILD)/11_drt.spef $(call source,flow/eco.tcl) $(REPORTS) $(SDC) $(SHARED)
+DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
+ECO_IN := $(BUILD)/11_drt.odb $(BUILD)/11_drt.spef $(call source,flow/eco.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
 FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
 GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
 VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC_ALL) $(SHARED)

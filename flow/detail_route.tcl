@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
+source flow/route.tcl
 load_stage 10_grt
 set ::clock_tree_built 1
 read_constraints func
@@ -11,38 +12,14 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# The router's passes are capped, so that a database that does not route clean still reaches the final stage and
-# sign-off with its violations counted there; the report after each pass shows where they lie. Past the eighth
-# pass the count hardly falls while each pass takes longer (217 violations after pass 8, and pass 9 ran for 8
-# minutes), and the ECO stage's passes go on with what is left.
-set route_passes 8
-set antenna_route_passes 4
+# Eight passes, then up to two further calls of eight while the count falls. On the closing route of commit
+# 28a51f4 the eight passes left 14 violations, and pass 9 of a single call had run for 8 minutes with 217 left
+# on an earlier route; a further call on the 14 cleaned them in its sixth pass (runs/closure.rst, Route
+# continuation).
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers 1]
-set route_args [list -output_drc $build_dir/11_drt.drc.rpt -drc_report_iter_step 1 -verbose 1]
-detailed_route {*}$route_args -droute_end_iter $route_passes
-
-# the violations that the router left, from its last report
-proc route_violations {} {
-  global build_dir
-  set file [open $build_dir/11_drt.drc.rpt]
-  set count [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $count
-}
-set violations [route_violations]
-puts "detailed route: $violations violations after $route_passes passes"
-
-# Diodes need room, so fill comes out around each further round of antenna repair. A route that is not clean
-# gets no round, since the passes that follow a repair cannot clean it either; sign-off then counts both.
-for {set round 0} {$round < 2 && $violations == 0 && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-  detailed_route {*}$route_args -droute_end_iter $antenna_route_passes
-  set violations [route_violations]
-}
+set violations [route 11_drt 8]
+set violations [route_on 11_drt $violations 2 8]
+set violations [repair_route_antennas 11_drt $violations 2 4]
 check_antennas -report_file $build_dir/11_drt.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 
@@ -52,6 +29,6 @@ save_stage 11_drt
 # having none
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/11_drt.spef
-read_spef $build_dir/11_drt.spef
+read_corner_spef $build_dir/11_drt.spef
 report_groups $build_dir/11_drt.timing.rpt
 report_hold $build_dir/11_drt.timing.rpt

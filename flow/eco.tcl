@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
+source flow/route.tcl
 load_stage 11_drt
 set ::clock_tree_built 1
 read_constraints func
@@ -23,19 +24,21 @@ foreach inst [[block] getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 
-# repair on the extracted parasitics of the route, with scan_en free as in the earlier stages
-# The parasitics are the ones the detailed-route stage extracted: extraction in this session left diagonal
-# patches on pin wires that the router then refused (DRT-1010).
-read_spef $build_dir/11_drt.spef
-remove_fillers
+# Repair on the parasitics that the detailed-route stage extracted, at sign-off's corners. Extraction in this
+# session would leave diagonal patches on pin wires that the router then refuses (DRT-1010).
+# Setup is repaired by sizing up alone: new buffers and clones would each need a place among the routed cells and
+# new wires, and an earlier version of this stage, which let the repair buffer freely, touched 323 nets and left
+# 552 router violations. Slew and capacitance are repaired with a small margin, hold with one below the earlier
+# stages', since these parasitics are the extracted ones.
+read_corner_spef $build_dir/11_drt.spef
 report_groups $build_dir/12_eco.before.rpt
 report_hold $build_dir/12_eco.before.rpt
+remove_fillers
 global_route -start_incremental
 free_scan_enable
-repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-puts "rebuffer chains removed: [remove_rebuffer_chains]"
-repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
 hold_scan_enable
 
 # Only new and resized cells move: every cell that kept its master and place is locked while they are legalized,
@@ -55,6 +58,7 @@ foreach inst $locked { $inst setPlacementStatus PLACED }
 # The router keeps the wires of every net whose pins stayed, so the nets of each new, resized, moved or removed
 # cell lose theirs and are routed again.
 set touched [dict create]
+set changed 0
 foreach inst [[block] getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]} {
@@ -62,6 +66,7 @@ foreach inst [[block] getInsts] {
     dict unset before $name
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
   }
+  incr changed
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
   }
@@ -76,27 +81,17 @@ foreach net_name [dict keys $touched] {
   odb::dbWire_destroy [$net getWire]
   incr rerouted
 }
-puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
+puts "eco: $changed cells new, resized or moved, [dict size $before] removed, [dict size $touched] nets touched,\
+  $rerouted wires removed"
 global_route -end_incremental -congestion_report_file $build_dir/12_eco.congestion.rpt
 
 filler_placement $fill_cells
 global_connect
 check_placement
-# The router's first pass routes the touched nets; the passes after it work on all violations left, so they are
-# capped as in the detailed-route stage.
-set route_args [list -output_drc $build_dir/12_eco.drc.rpt -drc_report_iter_step 1 -verbose 1]
-detailed_route {*}$route_args -droute_end_iter 3
-
-# One round of antenna repair on the routed nets, with fill out around it. The detailed-route stage repairs
-# antennas only on a clean route, so this round is the one that a route with violations left gets.
-if {[check_antennas]} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
-  filler_placement $fill_cells
-  global_connect
-  check_placement
-  detailed_route {*}$route_args -droute_end_iter 3
-}
+# The touched nets are routed again, then violations and antennas are taken as in the detailed-route stage.
+set violations [route 12_eco 8]
+set violations [route_on 12_eco $violations 2 8]
+set violations [repair_route_antennas 12_eco $violations 1 4]
 check_antennas -report_file $build_dir/12_eco.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 
@@ -106,7 +101,7 @@ save_stage 12_eco
 # having none
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/12_eco.spef
-read_spef $build_dir/12_eco.spef
+read_corner_spef $build_dir/12_eco.spef
 report_groups $build_dir/12_eco.timing.rpt
 report_hold $build_dir/12_eco.timing.rpt
 report_clock_arrivals $build_dir/12_eco.clocks.rpt
