@@ -13,6 +13,66 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.0
 
 # The Metal4 and Metal5 obstructions over the macros stay in the database from global routing.
 
+# Slew and capacitance misses that are left after the repair lie on wires that the detailed route made longer
+# than the repair's own estimate of them, which it takes from the pins' places and not from the extracted wires.
+# Each miss's driver is sized up one step in its family, as long as misses are left and for at most three rounds;
+# the extracted parasitics of the unchanged wires stay valid.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return [lsort -unique $pins]
+}
+
+proc stronger_cell {master} {
+  global flow_dont_use
+  if {![regexp {^(.*)_(\d+)$} $master -> family drive]} { return "" }
+  foreach next {2 4 8 16} {
+    if {$next <= $drive} continue
+    set name ${family}_$next
+    if {$name in $flow_dont_use} continue
+    if {[llength [get_lib_cells -quiet */$name]]} { return $name }
+  }
+  return ""
+}
+
+proc size_up_violators {rounds} {
+  set sized 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set violators [electrical_violators]
+    puts "electrical round $round: [llength $violators] pins over their slew or capacitance limit"
+    if {![llength $violators]} break
+    set drivers [dict create]
+    foreach name $violators {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} continue
+      if {[get_property $pin direction] eq "output"} {
+        set driver $pin
+      } else {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      if {[llength $driver] != 1} continue
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+    set round_sized 0
+    foreach inst_name [dict keys $drivers] {
+      set inst [get_cells $inst_name]
+      set master [get_property $inst ref_name]
+      set stronger [stronger_cell $master]
+      if {$stronger eq ""} { puts "electrical: no stronger cell for $inst_name ($master)"; continue }
+      replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
+      incr round_sized
+    }
+    incr sized $round_sized
+    if {!$round_sized} break
+  }
+  return $sized
+}
+
 # each cell's master, place and nets before the repair
 set before [dict create]
 foreach inst [[block] getInsts] {
@@ -40,6 +100,7 @@ repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 hold_scan_enable
+puts "electrical: [size_up_violators 3] drivers sized up"
 
 # Only new and resized cells move: every cell that kept its master and place is locked while they are legalized,
 # so that the route around it stays.
@@ -88,10 +149,12 @@ global_route -end_incremental -congestion_report_file $build_dir/12_eco.congesti
 filler_placement $fill_cells
 global_connect
 check_placement
-# The touched nets are routed again, then violations and antennas are taken as in the detailed-route stage.
+# The touched nets are routed again, then violations and antennas are taken as in the detailed-route stage; a
+# route that the antenna round left with violations goes on as well.
 set violations [route 12_eco 8]
 set violations [route_on 12_eco $violations 2 8]
 set violations [repair_route_antennas 12_eco $violations 1 4]
+set violations [route_on 12_eco.antenna $violations 2 8]
 check_antennas -report_file $build_dir/12_eco.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 
