@@ -17,6 +17,12 @@ The closing route), and each table names the file or make target it was read
 from.
 These figures replace those of the first full pass (run record *First full
 pass*), which had a smaller outline.
+The flow of commit ``c8ae798`` adds the ECO stage, which sizes up cells, adds
+a few buffers and routes their nets again (run record *Closure runs*, section
+The ECO route); outline, pins, feed points and the grid stay as below, and
+the views that ``make -C flow views`` builds from its database passed their
+model check within 1.8 ps at both corners, but the timing figures below were
+not read again from them.
 
 
 Hand-off views

@@ -379,3 +379,126 @@ registers lie at 1.470 to 2.315 ns (``pclk`` and ``tck``) or 5.192 to
    u_frontend.u_store.g_buffer[1].u_buffer.u_sram.u_macro        4.540    0.043    5.280 -0.740
    u_frontend.u_store.g_buffer[2].u_buffer.u_sram.u_macro        4.641    0.045    5.290 -0.649
    u_frontend.u_store.g_buffer[3].u_buffer.u_sram.u_macro        4.764    0.047    5.257 -0.494
+
+Repair on the routed database
+-----------------------------
+
+Three trials on the closing route's database (flow of ``28a51f4``), each in an
+OpenROAD session of its own beside the flow, decided the changes of commits
+``bd1841b`` and ``419172d``.
+The trial scripts were not committed; what they did is now in
+``flow/route.tcl``, ``flow/detail_route.tcl`` and ``flow/eco.tcl``.
+
+Route continuation (6 threads).
+A further ``detailed_route -droute_end_iter 8`` on the routed database starts
+again from the router's first pass on the wires that are there.
+Its counts after passes 0 to 6 were 15, 15, 15, 14, 14, 1 and 0: the sixth
+pass, a stubborn-tile pass, took the regions in the middle of the band and
+beside bank 7 that the first call had left, and the router stopped clean
+after 14 min.
+The capped eight passes of the first call stay as they were.
+
+Antenna round on the continued route (6 threads).
+With the route clean, the detailed-route stage's antenna round ran: 74 diodes
+and 7 jumpers on 3 nets, then 1,595, 226, 214, 13 and 0 violations after its
+passes 0 to 4, and 5 nets over the ratio where 65 had been.
+A second round placed 5 diodes; it was stopped before its route, to free the
+cores for the flow.
+
+Repair at sign-off's corners (4 threads).
+Sign-off extracts with the kit's nominal rules and scales the capacitance unit
+of its SPEF to 1.12 at the slow corner (0.88 at the fast one).
+Read that way, the detailed-route stage's own SPEF gave the flow's report
+exactly sign-off's figures: setup -1.639 ns on 88 endpoints and hold
+-0.032 ns at the slow corner (the flow had read -0.988 ns with the nominal
+capacitance).
+On those parasitics the repair placed 7 buffers in 22 nets for 18 slew and 7
+capacitance misses, sized up 25 cells on the ``phase`` select (-0.656 ns
+left, at the root gate's enable) and placed 4 hold buffers: 39 cells new,
+resized or moved, 90 nets touched, 79 wires removed.
+The router's counts after passes 0 to 6 were 498, 74, 56, 15, 15, 1 and 0.
+On the new route's extraction the report read setup -0.669 ns on 2 endpoints,
+both the root gate's enable (launched at ``pixel_valid_reg`` 5.699 ns after
+the edge, checked at the root gate 0.760 ns after it), hold +0.041 ns fast
+and +0.049 ns slow.
+The slew and capacitance misses that sign-off had counted were still there,
+at the same pins and figures: their wires ran round congested regions (one
+``BUF_2`` into bank 6's ``A_DIN[19]``, 315 um away, had about 800 um of
+wire), which the repair does not see, since it estimates a wire from its
+pins' places.
+A second trial with 20% margins placed 42 buffers in 102 nets and left the
+same 14 pins over their limits (it was stopped before its route).
+Sizing up the driver of each pin still over its limit on the extracted wires,
+one step in its family for at most three rounds, took the 22 pins of the
+first trial's result to 1 (11 drivers; bank 2's line-buffer ``A_DIN[35]`` is
+driven straight from a ``sdfrbpq_2`` register, which has no stronger cell).
+
+The ECO route
+-------------
+
+The flow of commit ``bd1841b`` (with the sizing of ``419172d``) ran from the
+detailed route on 8 threads in its own build folder:
+
+* detailed route: the eight capped passes gave the closing route's counts to
+  the last (21,322 to 14).
+  The further call on 8 threads did not repeat the 6-thread trial: 29, 29,
+  29, 28, 28, 14, 14 and 14 after its passes 0 to 7 (15 min), the same 14
+  violations in the same places, so the stage stopped there, with no antenna
+  round and 65 nets over the ratio.
+  Read at sign-off's corners, its report gave sign-off's figures: setup
+  -1.639 ns (88 endpoints), hold -0.032 ns at the slow corner.
+* ECO stage: the repair placed 7 buffers in 22 nets (18 slew and 7
+  capacitance misses), sized up 25 cells for setup and placed 9 hold buffers;
+  20 pins were then over their limits on the extracted wires, and sizing up
+  10 drivers left 1 (``A_DIN[35]`` of line buffer 2).
+  54 cells were new, resized or moved, 120 nets touched and 104 wires removed.
+  The router's counts after passes 0 to 5 were 686, 97, 82, 1, 1 and 0: the
+  ECO's route came clean, the 14 violations of the detailed route with it.
+* The stage's antenna round on that clean route (68 nets over the ratio)
+  placed 80 diodes and 7 jumpers on 3 nets; its passes left 2,728, 857, 748,
+  237 and 97 violations, and a further call of eight passes 194, 194, 194,
+  119, 100, 97, 97 and 97.
+  With 7 nets over the ratio, setup -0.666 ns (2 endpoints, the root gate's
+  enable) and hold +0.049 ns fast, that database was set aside for its 97
+  router violations, and the antenna round was taken out of the ECO stage
+  (commit ``c8ae798``): the stage now ends on its clean route.
+
+Sign-off of the ECO route
+-------------------------
+
+The final stage then took the ECO stage's clean route (commit ``c8ae798``);
+the GDS, the views and the picture followed, the timing models passed their
+check within 1.8 ps at both corners (264 figures each) and the spoiled model
+was refused; the ECO stage, the final stage, the GDS, the views and the
+model check took 1,721 s together beside other runs.
+``make -C verify all bad`` on that database passed with the figures in
+``own_checks.rst``.
+``signoff run signoff/nishio_bnr.toml -j 8 --record`` on that build folder
+(``runs/signoff.csv``) read:
+
+============= ====================================================================
+Check         Result
+============= ====================================================================
+slack         setup -0.665 ns ``func`` slow (2 of 12,815 endpoints, the root
+              gate's enable from ``pixel_valid_reg``); hold met at every
+              corner in both modes; the flow's report, with the SPEF read at
+              sign-off's corners, had read -0.665 ns on the same path
+clocks        22 of 22 items met
+electrical    4 slew misses at macro inputs at the slow corner in ``func`` and
+              ``shift`` (``A_BIST_ADDR[3]`` of bank 1 and line buffer 1,
+              0.788 ns of 0.595; ``A_DIN[29]`` and ``A_DIN[35]`` of line buffer
+              2); no capacitance miss, none at typical or fast
+routing       clean; only the pending row failed, under which nothing failed
+antenna       68 nets (worst 459.0 of 200)
+lvs           clean; only the pending row failed
+drc           clean; only the pending row failed (4,122 s)
+============= ====================================================================
+
+The run ended SIGNOFF FAIL (5,851 s): ``routing``, ``drc`` and ``lvs``
+failed only on their pending rows, which came out of ``signoff/pending``;
+open under it are ``slack``, ``electrical`` and ``antenna``.
+Mutants gave 26 of 30 and 18 of 20 as before, power 98.70 mW and IR drop
+0.82% (9.88 mV) as on the closing route.
+The flow's report and sign-off now read the same setup figure, -0.665 ns,
+since the flow reads its SPEF at sign-off's corners; on the closing route
+they had read -0.988 ns and -1.639 ns.

@@ -228,3 +228,43 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 14 router violations, 8 DRC markers
      - 56.3% utilization
      - ``release.rst``
+   * - ``make signoff`` from a clean checkout, timed (13,959 s)
+     - ``b8d6ef6``
+     - sign-off, SIGNOFF OPEN, workload IR
+     - -1.639 sign-off
+     - not recorded
+     - -0.032 slow sign-off
+     - 0
+     - 14 router violations, 8 DRC markers
+     - 56.3% utilization
+     - ``release.rst``
+   * - trials on the closing database: route continuation, antenna round, ECO at sign-off's corners
+     - scripts not committed; the closing database of ``28a51f4``
+     - detailed route, ECO
+     - -0.669 after the ECO trial (sign-off's corners)
+     - -0.698
+     - +0.041 fast, +0.049 slow
+     - 0
+     - 0 router violations (continuation, 6 threads; ECO, 4 threads), 5 antenna nets after one round
+     - not recorded
+     - ``closure.rst``
+   * - ECO route: ECO stage in the chain, antenna round after it
+     - ``419172d``
+     - ECO, views
+     - -0.666 flow
+     - -0.694
+     - +0.049 fast, +0.141 slow
+     - 0
+     - 97 router violations, 7 antenna nets
+     - not recorded
+     - ``closure.rst``
+   * - ECO route: closing run
+     - ``c8ae798``
+     - views, picture, own checks, sign-off
+     - -0.665 flow and sign-off
+     - -0.694
+     - +0.050 fast, +0.140 slow flow; met sign-off
+     - 0
+     - 0 router violations, 68 antenna nets, no DRC marker
+     - 56.3% utilization
+     - ``closure.rst``, ``signoff.csv``

@@ -42,6 +42,12 @@ checks gave: scan shift 7 x 729 and 1 x 334 flops with no flop off a chain,
 MBIST DONE after 5,387 cycles with no fail flag, utilization 56.3%, full-rate
 power 141.8 mW, quarter rate 35.3% and idle cells 3.0%; the details and the
 bad inputs of that run are in ``workloads.rst``.
+On the ECO route (flow of commit ``c8ae798``, ``closure.rst``, The ECO
+route) ``make -C verify all bad`` gave the same figures: 7 x 729 and 1 x 334,
+0 of 50 unknown, 98.4% gated (99.4% of ``clk_pix``, 91.6% of ``pclk``, 54.7%
+of ``tck``), MBIST DONE after 5,387 cycles with no fail flag, utilization
+56.3%, full-rate power 141.755 mW, quarter rate 35.3% and idle cells 3.0%, and
+all ten bad inputs were refused.
 
 Each script refused its bad input in every run: swapped scan inputs in chain 3
 (the pattern arrived after 727 shifts), a cut reset on ``out_valid``, bypassed

@@ -36,6 +36,17 @@ Run                                             Verdict                     Note
                                                                             and the workload runs; the
                                                                             model check passed and all 11
                                                                             bad inputs were refused
+``make signoff``, clean checkout of             SIGNOFF OPEN, after         started 15:04, ended 18:57
+``b8d6ef6`` (1.0 and its records), 8 threads    13,959 s (3 h 53 min),      UTC (sign-off 17:14 to 18:34);
+                                                IR picture and workload     open: slack, electrical,
+                                                runs included               routing, antenna, drc, lvs;
+                                                                            ``record`` passed; final DEF
+                                                                            identical to the two builds
+                                                                            above; workload IR 0.82%,
+                                                                            0.36% and 0.08% as in
+                                                                            ``workloads.rst``; it shared
+                                                                            the machine with the ECO
+                                                                            flow's runs
 ``signoff run ... -j 7 --record`` on the        SIGNOFF FAIL                failed: ``clocks``, only on
 closing build (``runs/signoff.csv``)                                        its pending row, which
                                                                             nothing failed under any more;

@@ -15,7 +15,7 @@ buffers hold the window's lines; a TAP runs memory BIST on all twelve macros.
 
 The picture shows the cells and macros of the closing run's routed design
 (drawn by `flow/picture.py` from the final DEF of the flow of commit
-`28a51f4`): a 2:1 die with four rows of
+`c8ae798`): a 2:1 die with four rows of
 three SRAM macros, the lanes and crossbar in the central band with the pixel
 stream entering at mid-height on the west edge, the registers of the outer
 macros in the channels between the rows, and the normalizer, APB slave, TAP
@@ -25,10 +25,12 @@ and MBIST at the east end.
 
 Figures name the run that made them.
 "Closing run" is `signoff run signoff/nishio_bnr.toml --record` on the routed
-design of the flow of commit `28a51f4` (`runs/closure.rst`, section The
-closing route; figures in `runs/signoff.csv`); "own checks" are
-`make -C verify all bad` and `make workloads-ir` on the same database
-(`runs/workloads.rst`).
+design of the flow of commit `c8ae798`, which adds the ECO stage to the chain
+(`runs/closure.rst`, section The ECO route; figures in `runs/signoff.csv`);
+"own checks" are `make -C verify all bad` on the same database.
+The three workloads' sign-off power and IR (`make workloads-ir`,
+`runs/workloads.rst`) ran on the database of the flow of commit `28a51f4`,
+release 1.0, and not again on the ECO route.
 The block is flat, so sign-off's timing is its flat timing.
 
 | Target | Limit | Result | Run |
@@ -43,67 +45,60 @@ The block is flat, so sign-off's timing is its flat timing.
 | equivalence | routed netlist equals synthesis and RTL | pass | closing run `equiv`, `rtl` |
 | constraints, crossings, structure, exceptions | as the specification | pass | closing run |
 | outline | 2:1 die, 5.095 to 5.150 mm2 | 3,205.44 x 1,602.72 um, 5.137 mm2 | closing run `size`, `goals` |
-| setup, `func`, slow corner | slack at least 0 | -1.639 ns, 88 of 12,815 endpoints (frame phase select into the window former; root gate's enable) | closing run `slack` |
-| hold, both modes | slack at least 0 | -0.032 ns at the slow corner, one scan input; typical and fast met | closing run `slack` |
+| setup, `func`, slow corner | slack at least 0 | -0.665 ns, 2 of 12,815 endpoints (the root gate's enable); -1.639 ns on 88 before the ECO stage | closing run `slack` |
+| hold, both modes | slack at least 0 | met at every corner (-0.032 ns at one scan input before the ECO stage) | closing run `slack` |
 | `shift` mode setup, recovery, removal | slack at least 0 | met | closing run `slack` |
-| clocks | slew 150 ps at typical, port registers within the window | every item met; the check failed only on its stale pending row, and passes 22 of 22 without it | closing run `clocks`; `--only clocks` (`runs/release.rst`) |
-| electrical | Liberty and SDC limits | 33 slew and 7 capacitance misses at the slow corner (worst 2.723 ns of 2.507; 420.8 fF of 300) | closing run `electrical` |
-| routing | no router violation, no open or short | 14 router violations (217 before this route) | closing run `routing` |
-| antennas | none | 65 nets over the ratio (worst 459.0 of 200) | closing run `antenna` |
-| DRC | no marker | 8 markers (M2.b 3, M4.b 1, TM1.b 4), all at the router's violations | closing run `drc` |
-| LVS | clean | 4 shorts at the router's violations; opens, ports and devices clean | closing run `lvs` |
-| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% (9.88 mV) at full rate, 1.03% scaled to 1.25 times; 0.36% quarter rate; 0.08% idle | own checks, `make workloads-ir`; `runs/ir_workload.png` |
-| power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks |
+| clocks | slew 150 ps at typical, port registers within the window | 22 of 22 items met | closing run `clocks` |
+| electrical | Liberty and SDC limits | 4 slew misses at macro inputs at the slow corner (worst 0.788 ns of 0.595), no capacitance miss; 33 slew and 7 capacitance misses before the ECO stage | closing run `electrical` |
+| routing | no router violation, no open or short | clean (14 router violations before the ECO stage's route) | closing run `routing` |
+| antennas | none | 68 nets over the ratio (worst 459.0 of 200) | closing run `antenna` |
+| DRC | no marker | clean (8 markers at the router's violations before the ECO stage's route); density not checked by sign-off | closing run `drc` |
+| LVS | clean | clean (4 shorts before the ECO stage's route) | closing run `lvs` |
+| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% (9.88 mV) at sign-off's bench frame; 1.0 database: 0.82% (9.88 mV) at full rate, 1.03% scaled to 1.25 times, 0.36% quarter rate, 0.08% idle | closing run `ir`; `make workloads-ir` on the 1.0 database, `runs/ir_workload.png` |
+| power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks, closing run `power` |
 | flops behind clock gates | at least 90% | 98.4% | own checks, routed netlist |
 | idle cell power | at most 15% of full load | 3.0% | own checks, routed netlist, extracted parasitics |
 | quarter-rate power | at most 40% of full load | 35.3% | own checks, routed netlist, extracted parasitics |
 | macro enables | no macro enabled without an access | none at full and quarter rate | own checks |
 | MBIST, scan, reset on the routed netlist | MBIST passes and fails on a fault; chains at their length; no unknown output | MBIST DONE after 5,387 cycles, no fail flag, faulty model flagged (0x400); 7 x 729 and 1 x 334 flops; 0 of 50 outputs unknown | own checks |
-| timing models | within 20 ps (50 ps clock to output) of flat timing | within 1.8 ps at both corners; a spoiled model refused | `make -C flow check-views check-views-bad` |
+| timing models | within 20 ps (50 ps clock to output) of flat timing | within 1.8 ps at both corners, 264 figures each; a spoiled model refused | `make -C flow check-views check-views-bad` on the closing database |
 | utilization | 53% at the outline | 56.3% of the core after tree, repair and hold buffers (52.8% synthesized) | own checks |
 
 ## Status
 
-**Release 1.0 is not signed off.**
-The closing run ended SIGNOFF FAIL: the items below are open, each with its
-figure and the attempts made in `signoff/pending`, and `clocks` failed only on
-its pending row, under which nothing failed any more; with the row removed,
-`signoff run --only clocks` passes all 22 items.
-The release run (`signoff run --release`, once) ended SIGNOFF FAIL on the same
-open items (`runs/release.rst`).
-The hand-off views are built from this database (`make -C flow views`) and
-their timing models pass their check; `doc/integration.rst` gives the chip
-team the outline, pins, feed points, clocks, resets, constraints, test and
-power of this database.
+**The block is not signed off.**
+Release 1.0 (flow of commit `28a51f4`) was handed off with its sign-off
+open (`runs/release.rst`).
+Since then the ECO stage runs in the chain (commits `bd1841b` to `c8ae798`):
+it repairs the detailed route on its extracted parasitics read as sign-off
+reads them (capacitance times 1.12 at the slow corner, 0.88 at the fast one),
+by sizing up and a few buffers, and routes again only the nets it touched.
+Its route came clean, and with it routing, LVS and DRC; setup went
+from -1.639 ns to -0.665 ns and hold is met at every corner.
 
-Open, in `signoff/pending`:
+The closing run ended SIGNOFF FAIL: `routing`, `drc` and `lvs` failed only
+on their pending rows, under which nothing failed any more; the rows are
+removed from `signoff/pending` in the same commit as this figure.
+Open, each with its figure and the attempts made in `signoff/pending`:
 
-- setup in `func` at the slow corner, -1.639 ns: the frame phase register's
-  select into the window former, which the detailed route lengthened in the
-  crowded middle of the band (-0.201 ns at global route), and the root gate's
-  enable, launched at the leaves 4.4 ns after the root gate's own clock;
-  hold -0.032 ns at one scan input at the slow corner. No repair runs on the
-  routed database in the chain (the ECO stage's trial made the route worse).
-- electrical: 33 slew and 7 capacitance misses at the slow corner, on wires
-  that the detailed route made longer than the global route that the last
-  repair saw.
-- routing: 14 router violations after the eight-pass cap, in the middle of
-  the band and beside bank 7; LVS counts 4 shorts and DRC 8 markers there.
-- antennas: 65 nets, since the post-route antenna rounds run only on a clean
-  route.
-
-Closed in this round: the 2:1 outline, the clock structure (a tree below every
-gate, macro clocks from their own channel, clock slew and port windows in both
-modes), the shift constraints (exceptions that name only their paths, resets
-held by the tester, TAP gates without a test enable), hold in `shift` at the
-fast and typical corners (`scan_en` into the later `clk_pix` flops), the crossing of the south inner macro row (217 router violations to
-14), sign-off's power and IR for three workloads, MBIST, scan and reset on the
-routed netlist, the hand-off views with their model check, and the
-integration notes.
-A `make signoff` from a clean checkout of `28a51f4` took 3 h 27 min and ended
-SIGNOFF FAIL: besides the open items, `clocks` failed on the stale pending row
-and `record` on the first pass's figures, both of which that commit still
-carried; see `runs/release.rst`.
+- setup in `func` at the slow corner, -0.665 ns at 2 endpoints: the root
+  gate's enable, launched from `pixel_valid_reg` with the leaves, 4.9 ns
+  after the root gate's own clock; that register takes a port, so no clock
+  tap may launch it earlier, and a shorter enable path in the RTL is not
+  tried.
+- electrical: 4 slew misses at macro inputs at the slow corner (worst
+  0.788 ns of 0.595 at `A_BIST_ADDR[3]` of bank 1 and line buffer 1), on
+  routed wires longer than the repair's estimate.
+- antennas: 68 nets. The detailed-route stage's antenna rounds run only on a
+  clean route and its route kept 14 violations on 8 threads; an antenna round
+  after the ECO stage's clean route left 97 router violations and was set
+  aside.
+Not run again on the ECO route: the three workloads' power and IR
+(`make workloads-ir`) and the figures in `doc/integration.rst`, which are
+those of the 1.0 database.
+No `make signoff` from a clean checkout has run on the ECO flow yet; one on
+commit `b8d6ef6` (the 1.0 flow, with its pending list and record) took
+3 h 53 min and ended SIGNOFF OPEN (see Use).
 
 ## Use
 
@@ -125,11 +120,16 @@ routed database with their bad inputs (`make verify`, `make verify-bad`), the
 full `signoff run signoff/nishio_bnr.toml`, and then, only when sign-off ends
 PASS or OPEN, the IR drop picture and sign-off's power and IR run for each of
 the three workloads (`make ir-picture workloads-ir`).
-On 8 threads, a `make signoff` from a clean checkout of commit `28a51f4`
-(flow, views, model check, own checks, sign-off) took 3 h 27 min (12,394 s) and
-ended SIGNOFF FAIL, so make stopped before the IR picture and the workload runs
-(`runs/release.rst`); it shared the machine with another flow and three other
-sign-off runs, and its DRC alone took 83 min.
+On 8 threads, a `make signoff` from a clean checkout of commit `b8d6ef6` (the
+flow of `28a51f4` with its matching pending list and record) took 3 h 53 min
+(13,959 s) with the IR picture and the three workload runs, and ended SIGNOFF
+OPEN; it rebuilt the same route (14 router violations) and shared the machine
+with the ECO flow's runs.
+An earlier one on `28a51f4` took 3 h 27 min and ended SIGNOFF FAIL on that
+commit's stale pending list and record (`runs/release.rst`).
+The ECO flow (commit `c8ae798`) has not had a clean-checkout run: its figures
+come from a build folder that ran the detailed-route stage onward on
+8 threads (`runs/closure.rst`, The ECO route).
 
 Other targets: `make bench`, `make place`, `make check`, `make early`,
 `make sources` (sign-off's feed points from the grid), and `make -C flow
@@ -138,10 +138,11 @@ Other targets: `make bench`, `make place`, `make check`, `make early`,
 `views`, `picture`).
 A stage reruns when the content of one of its inputs changes, or when its
 stamp is newer than its database.
-The router's passes are capped at eight in the detailed-route stage, so a route
-that does not come clean still reaches sign-off, which counts what is left.
-The ECO stage (`make -C flow eco`) is out of the chain: its trial on an earlier
-route made the route and the timing worse (`runs/closure.rst`).
+The router's passes are capped: eight in the detailed-route stage, then up to
+two further calls of eight while the count falls, so a route that does not
+come clean still reaches sign-off, which counts what is left.
+The ECO stage (`make -C flow eco`) follows the detailed route and the final
+stage takes its database.
 
 ## Tools
 
