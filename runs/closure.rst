@@ -497,6 +497,10 @@ drc           clean; only the pending row failed (4,122 s)
 The run ended SIGNOFF FAIL (5,851 s): ``routing``, ``drc`` and ``lvs``
 failed only on their pending rows, which came out of ``signoff/pending``;
 open under it are ``slack``, ``electrical`` and ``antenna``.
+With that list, ``signoff run ... -j 8 --only routing,lvs,antenna,slack,electrical``
+on the same build ended SIGNOFF PARTIAL: ``routing`` and ``lvs`` passed, and
+``antenna``, ``slack`` and ``electrical`` were open under their rows; ``drc``
+was not run again.
 Mutants gave 26 of 30 and 18 of 20 as before, power 98.70 mW and IR drop
 0.82% (9.88 mV) as on the closing route.
 The flow's report and sign-off now read the same setup figure, -0.665 ns,

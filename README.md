@@ -79,6 +79,10 @@ from -1.639 ns to -0.665 ns and hold is met at every corner.
 The closing run ended SIGNOFF FAIL: `routing`, `drc` and `lvs` failed only
 on their pending rows, under which nothing failed any more; the rows are
 removed from `signoff/pending` in the same commit as this figure.
+With that list, `signoff run ... --only routing,lvs,antenna,slack,electrical`
+on the same build ended SIGNOFF PARTIAL: `routing` and `lvs` passed, and
+`antenna`, `slack` and `electrical` were open, each under its row (`drc` was
+not run again).
 Open, each with its figure and the attempts made in `signoff/pending`:
 
 - setup in `func` at the slow corner, -0.665 ns at 2 endpoints: the root
