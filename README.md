@@ -114,7 +114,7 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 the RTL, the flow through detailed placement with its checks and their eight
 bad-input cases, and `signoff run --early` on the placed database; on a clean
 clone with 4 sign-off threads it took 16 min alone, 28 min for commit
-`28a51f4` and 24 min for commit `8d59afb` beside other runs.
+`28a51f4` and 24 min for commit `291214a` beside other runs.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
