@@ -46,24 +46,11 @@ proc size_up_violators {rounds} {
     set violators [electrical_violators]
     puts "electrical round $round: [llength $violators] pins over their slew or capacitance limit"
     if {![llength $violators]} break
-    set drivers [dict create]
-    foreach name $violators {
-      set pin [get_pins -quiet $name]
-      if {![llength $pin]} continue
-      if {[get_property $pin direction] eq "output"} {
-        set driver $pin
-      } else {
-        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      }
-      if {[llength $driver] != 1} continue
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
-    }
     set round_sized 0
-    foreach inst_name [dict keys $drivers] {
-      set inst [get_cells $inst_name]
+    foreach {inst net} [violator_drivers $violators] {
       set master [get_property $inst ref_name]
       set stronger [stronger_cell $master]
-      if {$stronger eq ""} { puts "electrical: no stronger cell for $inst_name ($master)"; continue }
+      if {$stronger eq ""} { puts "electrical: no stronger cell for [get_full_name $inst] ($master)"; continue }
       replace_cell $inst [lindex [get_lib_cells */$stronger] 0]
       incr round_sized
     }
@@ -73,16 +60,110 @@ proc size_up_violators {rounds} {
   return $sized
 }
 
-# each cell's master, place and nets before the repair
-set before [dict create]
-foreach inst [[block] getInsts] {
-  if {[string match *fill* [[$inst getMaster] getName]]} continue
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [[$iterm getNet] getName] }
+# the cells that drive the nets of the given pins, each once, with its net, as timer objects (hierarchical names
+# hold brackets, which a name lookup would take for a pattern)
+proc violator_drivers {violators} {
+  set seen [dict create]
+  set drivers {}
+  foreach name $violators {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1} continue
+    set inst [get_cells -of_objects $driver]
+    if {[dict exists $seen [get_full_name $inst]]} continue
+    dict set seen [get_full_name $inst] 1
+    lappend drivers $inst [get_nets -of_objects $driver]
   }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  return $drivers
 }
+
+# A miss whose driver has no stronger cell, such as a scan flop at its largest drive, gets a strong buffer at the
+# driver, which then drives the wire in its place.
+proc buffer_violators {} {
+  global eco_buffer
+  set inserted 0
+  foreach {inst net} [violator_drivers [electrical_violators]] {
+    if {[stronger_cell [get_property $inst ref_name]] ne ""} continue
+    lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+    # named here, since the command's own naming stops the program on this database
+    incr ::eco_buffers
+    insert_buffer -buffer_cell $eco_buffer -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_drive_$::eco_buffers -net_name eco_drive_net_$::eco_buffers
+    puts "electrical: a $eco_buffer inserted after [get_full_name $inst] on [get_full_name $net]"
+    incr inserted
+  }
+  return $inserted
+}
+set eco_buffer sg13g2_buf_8
+set eco_buffers 0
+
+# each cell's master, place and nets
+proc cell_snapshot {} {
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    if {[string match *fill* [[$inst getMaster] getName]]} continue
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { lappend nets [[$iterm getNet] getName] }
+    }
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
+  }
+  return $before
+}
+
+# Only new and resized cells move: every cell that kept its master and place is locked while they are legalized,
+# so that the route around it stays.
+proc legalize_changed {before} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst isFixed]} continue
+    lassign [dict get $before $name] master location
+    if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
+# The router keeps the wires of every net whose pins stayed, so the nets of each new, resized, moved or removed
+# cell lose theirs and are routed again.
+proc unroute_changed {before} {
+  set touched [dict create]
+  set changed 0
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] master location
+      dict unset before $name
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
+    }
+  }
+  dict for {name entry} $before {
+    foreach net_name [lindex $entry 2] { dict set touched $net_name 1 }
+  }
+  set rerouted 0
+  foreach net_name [dict keys $touched] {
+    set net [[block] findNet $net_name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "eco: $changed cells new, resized or moved, [dict size $before] removed, [dict size $touched] nets touched,\
+    $rerouted wires removed"
+}
+
+set before [cell_snapshot]
 
 # Repair on the parasitics that the detailed-route stage extracted, at sign-off's corners. Extraction in this
 # session would leave diagonal patches on pin wires that the router then refuses (DRT-1010).
@@ -101,49 +182,10 @@ repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 hold_scan_enable
 puts "electrical: [size_up_violators 3] drivers sized up"
+puts "electrical: [buffer_violators] buffers inserted"
 
-# Only new and resized cells move: every cell that kept its master and place is locked while they are legalized,
-# so that the route around it stays.
-set locked {}
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [$inst isFixed]} continue
-  lassign [dict get $before $name] master location
-  if {$master ne [[$inst getMaster] getName] || $location ne [$inst getLocation]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# The router keeps the wires of every net whose pins stayed, so the nets of each new, resized, moved or removed
-# cell lose theirs and are routed again.
-set touched [dict create]
-set changed 0
-foreach inst [[block] getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location
-    dict unset before $name
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} { dict set touched [[$iterm getNet] getName] 1 }
-  }
-}
-dict for {name entry} $before {
-  foreach net_name [lindex $entry 2] { dict set touched $net_name 1 }
-}
-set rerouted 0
-foreach net_name [dict keys $touched] {
-  set net [[block] findNet $net_name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
-}
-puts "eco: $changed cells new, resized or moved, [dict size $before] removed, [dict size $touched] nets touched,\
-  $rerouted wires removed"
+legalize_changed $before
+unroute_changed $before
 global_route -end_incremental -congestion_report_file $build_dir/12_eco.congestion.rpt
 
 filler_placement $fill_cells
@@ -155,6 +197,36 @@ check_placement
 # clean route is worth more at sign-off than the antennas it would repair.
 set violations [route 12_eco 8]
 set violations [route_on 12_eco $violations 2 8]
+
+# A second round on this route's own extraction. The first round's repair judged the wires of the buffers that
+# it added from their pins' places, and the router then took some of them round the macros: on the route of
+# commit c8ae798, two buf_1 that it had added drove 470 and 360 um to macro inputs, and sign-off read 0.79 and
+# 0.71 ns of slew where the limit is 0.595. Each pin still over its limit now has its driver sized up, or, where
+# the driver has no stronger cell, a strong buffer placed at it; hold is repaired again for the faster drivers,
+# and only the touched nets are routed once more.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/12_eco.first.spef
+read_corner_spef $build_dir/12_eco.first.spef
+set misses [llength [electrical_violators]]
+puts "eco: $misses pins over their slew or capacitance limit on the first round's route"
+if {$misses && $violations == 0} {
+  set before [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  puts "electrical: [size_up_violators 3] drivers sized up"
+  puts "electrical: [buffer_violators] buffers inserted"
+  free_scan_enable
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  hold_scan_enable
+  legalize_changed $before
+  unroute_changed $before
+  global_route -end_incremental -congestion_report_file $build_dir/12_eco.second.congestion.rpt
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+  set violations [route 12_eco.second 8]
+  set violations [route_on 12_eco.second $violations 2 8]
+}
 check_antennas -report_file $build_dir/12_eco.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
 
@@ -169,3 +241,6 @@ report_groups $build_dir/12_eco.timing.rpt
 report_hold $build_dir/12_eco.timing.rpt
 report_clock_arrivals $build_dir/12_eco.clocks.rpt
 report_gate_groups $build_dir/12_eco.gates.rpt
+set file [open $build_dir/12_eco.timing.rpt a]
+puts $file "\nslew or capacitance misses on the final route: [llength [electrical_violators]]"
+close $file
