@@ -506,3 +506,90 @@ Mutants gave 26 of 30 and 18 of 20 as before, power 98.70 mW and IR drop
 The flow's report and sign-off now read the same setup figure, -0.665 ns,
 since the flow reads its SPEF at sign-off's corners; on the closing route
 they had read -0.988 ns and -1.639 ns.
+
+ECO second round (trial on the ECO route)
+-----------------------------------------
+
+The 4 slew misses of the ECO route were on nets that the ECO stage's own
+repair had made: two ``buf_1`` cells it added (``wire21119`` into
+``A_BIST_ADDR[3]`` of bank 1 and line buffer 1, 0.09 pF of net from about
+470 um of wire, and ``load_slew21120`` into ``A_DIN[29]`` of line buffer 2,
+about 360 um) had been judged from their pins' places, and the SPEF that the
+stage reads holds no wire for a net that the stage makes; the fourth pin,
+``A_DIN[35]`` of line buffer 2, is driven from ``pack[2][11]_reg``, a
+``sdfrbpq_2`` with no stronger cell.
+The stage now extracts its first route, and where pins are still over their
+limits sizes up their drivers, puts a ``sg13g2_buf_8`` after a driver that
+has no stronger cell (in the first round too), repairs hold again and routes
+the touched nets once more (commit ``e79ae4b``).
+
+Trial: that stage on the detailed route of the flow of ``c8ae798`` (the
+closing route's database, copied to a folder of its own), 6 threads, beside
+two full runs.
+Two earlier starts stopped: one on a name lookup that took the brackets of
+``address[0]`` for a pattern (the drivers are now held as the timer's
+objects), and one in ``insert_buffer``, which stopped the program with a
+segmentation fault while naming the new cell itself (it is now given a name).
+
+* First round: the repair as before; on the detailed route's extraction 20
+  pins were over their limits, 10 drivers were sized up and a ``buf_8`` went
+  in after ``pack[2][11]_reg``; 55 cells new, resized or moved, 122 nets
+  touched, 105 wires removed. The router's counts after passes 0 to 5 were
+  697, 99, 80, 1, 1 and 0.
+* Second round, on that route's extraction: 3 pins over their limits (the
+  two nets of the ``buf_1`` cells), both drivers sized up to ``buf_2``, no
+  hold repair needed; 3 cells changed and 6 nets touched. The stage found no
+  wire on those 6 nets to remove (why the session held none after its own
+  route was not found); the router's counts after passes 0 to 3 were 42, 3,
+  2 and 0.
+* The flow's report on the final extraction: setup -0.660 ns (2 endpoints,
+  the root gate's enable), hold +0.051 ns fast and +0.133 ns slow.
+  The stage took 2,361 s.
+
+``signoff run ... -j 4 --only routing,lvs`` and ``--only slack,electrical,antenna``
+on that database (after the final stage and the GDS): routing 6 of 6 and LVS
+10 of 10 passed; ``electrical`` had no miss left and failed only on its
+pending row, under which nothing failed; setup -0.660 ns at the root gate's
+enable; 68 nets over the antenna ratio as before.
+
+Root gate enable from a register of its own (trial)
+---------------------------------------------------
+
+The root gate's enable (setup -0.665 ns at sign-off) took the frame start from
+``pixel_valid``, whose register drives 185 fF, through ten cells.
+The trial RTL holds ``in_valid && in_sof`` in a register of its own
+(``pixel_wake``, always equal to ``pixel_valid && pixel_sof``), whose one load
+is the enable, and ANDs it with the frame start's other terms, which come from
+other registers; ``root_request`` keeps its function.
+``make bench`` (sign-off's ``lock``, ``design`` and ``bench``) passed with the
+same figures (1,000 pixels per 1,000 cycles, latency 23 cycles, the same
+stream and idle times).
+The patch is ``runs/trial_root_wake.patch``; it is not applied.
+
+A ``make signoff`` from a clean checkout of the trial, 8 threads, beside other
+runs:
+
+=============================== ============================ ============================
+Stage, slow corner, ``func``    flow of ``c8ae798``          trial
+=============================== ============================ ============================
+synthesis (cells in the stat)   41,707                       41,683
+tree, setup                     -0.281 ns, 9 endpoints, the  +0.159 ns (lane arithmetic),
+                                root gate's enable           no endpoint fails
+tree, hold fast / slow          +0.070 / +0.122 ns           +0.088 / +0.201 ns
+global route before repair      -0.751 ns, 85 endpoints      -0.600 ns, 63 endpoints
+                                                             (normalizer, lane arithmetic)
+after the first setup repair    (went on)                    -0.035 ns, 1 endpoint
+                                                             (``reciprocal[15]``)
+=============================== ============================ ============================
+
+The enable was no longer among the worst paths at the tree or at global route.
+The stage then stopped: removing the chains of rebuffer cells that the repair
+had left (``remove_buffers``) ended in a segmentation fault in the global
+router's ``removeNet``, called from ``dbNet::mergeNet``.
+The same happened with the repair inside ``global_route -start_incremental``
+(the second part of the patch).
+With no routed database, the trial has no sign-off figures, and the design
+keeps the enable as it was.
+Next: the chain removal at global route without the merge that crashes (for
+example the resizer's own removal of buffers in ``repair_timing``), then the
+full flow and sign-off of the trial.
