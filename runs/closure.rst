@@ -593,3 +593,61 @@ keeps the enable as it was.
 Next: the chain removal at global route without the merge that crashes (for
 example the resizer's own removal of buffers in ``repair_timing``), then the
 full flow and sign-off of the trial.
+
+The ECO second round in the chain
+---------------------------------
+
+The closing run's build: a ``make signoff`` from a clean checkout of
+``5e1db89`` (8 threads) built the flow to the ECO stage; its stages up to the
+detailed route are those of ``e79ae4b``, whose only flow change is the ECO
+stage.
+A copy of that build folder then ran ``make -C flow gds views picture
+check-views check-views-bad`` at ``e79ae4b`` (8 threads), which reran the ECO
+stage and everything after it, then ``make -C verify all bad`` and
+``signoff run signoff/nishio_bnr.toml -j 8 --record`` side by side, beside the
+clean-checkout run's own sign-off.
+
+* ECO stage, first round: 7 buffers in 22 nets for 18 slew and 7 capacitance
+  misses, 25 cells sized up for setup, 9 hold buffers; on the detailed
+  route's extraction 20 pins over their limits, 10 drivers sized up and a
+  ``sg13g2_buf_8`` after ``pack[2][11]_reg``; 55 cells new, resized or moved,
+  122 nets touched, 105 wires removed. Router counts after passes 0 to 5: 697,
+  99, 80, 1, 1, 0.
+* Second round, on that route's extraction: 3 pins over their limits, 2
+  drivers sized up (both ``buf_1`` to ``buf_2``), 1 hold buffer; 3 cells and
+  6 nets touched, no wire found on them to remove. Router counts after passes
+  0 to 3: 42, 3, 2, 0.
+* The flow's report on the final extraction: setup -0.660 ns (2 endpoints,
+  the root gate's enable), hold +0.051 ns fast and +0.133 ns slow, no slew or
+  capacitance miss.
+* The ECO stage took about 36 minutes beside other runs, and the final
+  stage, the GDS, the views, the picture and the model check 653 s.
+  The timing models passed within 1.8 ps at both corners (264 figures each)
+  and the spoiled model was refused.
+
+``make -C verify all bad`` on that database passed with the same figures as on
+the ECO route (``own_checks.rst``), and all ten bad inputs were refused.
+``signoff run signoff/nishio_bnr.toml -j 8 --record`` (``runs/signoff.csv``),
+with the pending list of commit ``a2fbdae``, took 4,890 s (``drc`` 4,882 s)
+and read:
+
+============= ====================================================================
+Check         Result
+============= ====================================================================
+slack         setup -0.660 ns ``func`` slow (2 of 12,815 endpoints, 0.686 ns in
+              all: the root gate's enable from ``pixel_valid_reg`` and
+              ``total_pixel[31]`` of the normalizer at -0.026 ns); hold met at
+              every corner in both modes (+0.051 ns); the flow's report had
+              read -0.660 ns
+electrical    19 of 19 items passed: no slew, capacitance or fanout miss
+routing       6 of 6 passed
+antenna       68 nets (worst 459.0 of 200), as on the ECO route
+lvs           10 of 10 passed
+drc           3 of 3 passed
+============= ====================================================================
+
+The run ended SIGNOFF OPEN: 27 checks passed, ``slack`` and ``antenna`` were
+open under their rows, and ``frozen``, ``rebuilt``, ``levels``, ``faults``
+and ``record`` (written by this run) had nothing to judge.
+Mutants gave 26 of 30 and 18 of 20 with the same survivors (2, 16, 17 and 18
+of all), power 98.70 mW and IR drop 0.82%.

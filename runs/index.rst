@@ -268,3 +268,43 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 0 router violations, 68 antenna nets, no DRC marker
      - 56.3% utilization
      - ``closure.rst``, ``signoff.csv``
+   * - ECO second round, trial on the closing route's detailed route
+     - ``e79ae4b`` (ECO stage), database of the flow of ``c8ae798``
+     - ECO, final, GDS; sign-off ``routing``, ``lvs``, ``slack``, ``electrical``, ``antenna``
+     - -0.660 flow and sign-off
+     - -0.686
+     - +0.051 fast, +0.133 slow
+     - 0
+     - 0 router violations, no slew or capacitance miss at sign-off, 68 antenna nets
+     - not recorded
+     - ``closure.rst``
+   * - root gate enable from a register of its own (trial, not applied)
+     - ``runs/trial_root_wake.patch`` on ``5e1db89``
+     - global route, stopped in the router's ``removeNet`` (segmentation fault)
+     - +0.159 at the tree; -0.600 at global route before repair, -0.035 after the first setup repair
+     - 0.000 at the tree; -15.196 at global route before repair
+     - +0.088 fast, +0.201 slow at the tree
+     - 0
+     - not run
+     - 41,683 cells synthesized
+     - ``closure.rst``
+   * - ``make signoff`` from a clean checkout
+     - ``5e1db89`` (flow of ``c8ae798``)
+     - views, picture, own checks, sign-off, workload IR
+     - -0.665 sign-off
+     - -0.694
+     - met sign-off
+     - 0
+     - 0 router violations, 68 antenna nets, DRC clean; final DEF identical to ``c8ae798``'s build
+     - 56.3% utilization
+     - ``release.rst``
+   * - closing run: ECO second round in the chain
+     - ``e79ae4b`` (clean-checkout build of ``5e1db89`` to the detailed route, then ECO onward)
+     - views, picture, own checks, sign-off
+     - -0.660 flow and sign-off
+     - -0.686
+     - +0.051 fast, +0.133 slow flow; met sign-off
+     - 0
+     - 0 router violations, 68 antenna nets, no DRC marker, no electrical miss
+     - 56.3% utilization
+     - ``closure.rst``, ``signoff.csv``

@@ -48,6 +48,10 @@ route) ``make -C verify all bad`` gave the same figures: 7 x 729 and 1 x 334,
 of ``tck``), MBIST DONE after 5,387 cycles with no fail flag, utilization
 56.3%, full-rate power 141.755 mW, quarter rate 35.3% and idle cells 3.0%, and
 all ten bad inputs were refused.
+On the route of the ECO stage's second round (flow of commit ``e79ae4b``,
+``closure.rst``, The ECO second round in the chain) it gave the same figures
+again (full-rate power 141.754 mW, idle cells 2.159 mW), and all ten bad
+inputs were refused.
 
 Each script refused its bad input in every run: swapped scan inputs in chain 3
 (the pattern arrived after 727 shifts), a cut reset on ``out_valid``, bypassed

@@ -47,6 +47,18 @@ Run                                             Verdict                     Note
                                                                             ``workloads.rst``; it shared
                                                                             the machine with the ECO
                                                                             flow's runs
+``make signoff``, clean checkout of             SIGNOFF OPEN, after         started 20:45, ended 01:28
+``5e1db89`` (the ECO flow of ``c8ae798`` and    16,993 s (4 h 43 min),      UTC (sign-off about 23:37 to
+its records), 8 threads                         IR picture and workload     01:09); open: slack,
+                                                runs included               electrical, antenna;
+                                                                            ``record`` passed; final DEF
+                                                                            identical to the build of
+                                                                            ``c8ae798``'s record; workload
+                                                                            IR 0.82%, 0.36% and 0.08%;
+                                                                            shared the machine with two
+                                                                            flow runs and their sign-off,
+                                                                            and was paused for about a
+                                                                            minute
 ``signoff run ... -j 7 --record`` on the        SIGNOFF FAIL                failed: ``clocks``, only on
 closing build (``runs/signoff.csv``)                                        its pending row, which
                                                                             nothing failed under any more;

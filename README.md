@@ -15,7 +15,7 @@ buffers hold the window's lines; a TAP runs memory BIST on all twelve macros.
 
 The picture shows the cells and macros of the closing run's routed design
 (drawn by `flow/picture.py` from the final DEF of the flow of commit
-`c8ae798`): a 2:1 die with four rows of
+`e79ae4b`): a 2:1 die with four rows of
 three SRAM macros, the lanes and crossbar in the central band with the pixel
 stream entering at mid-height on the west edge, the registers of the outer
 macros in the channels between the rows, and the normalizer, APB slave, TAP
@@ -24,13 +24,14 @@ and MBIST at the east end.
 ## Targets and results
 
 Figures name the run that made them.
-"Closing run" is `signoff run signoff/nishio_bnr.toml --record` on the routed
-design of the flow of commit `c8ae798`, which adds the ECO stage to the chain
-(`runs/closure.rst`, section The ECO route; figures in `runs/signoff.csv`);
-"own checks" are `make -C verify all bad` on the same database.
+"Closing run" is `signoff run signoff/nishio_bnr.toml -j 8 --record` on the
+routed design of the flow of commit `e79ae4b`, whose ECO stage repairs slew
+and capacitance again on its own first route (`runs/closure.rst`, section The
+ECO second round in the chain; figures in `runs/signoff.csv`); "own checks"
+are `make -C verify all bad` on the same database.
 The three workloads' sign-off power and IR (`make workloads-ir`,
 `runs/workloads.rst`) ran on the database of the flow of commit `28a51f4`,
-release 1.0, and not again on the ECO route.
+release 1.0, and not again on a later route.
 The block is flat, so sign-off's timing is its flat timing.
 
 | Target | Limit | Result | Run |
@@ -45,16 +46,16 @@ The block is flat, so sign-off's timing is its flat timing.
 | equivalence | routed netlist equals synthesis and RTL | pass | closing run `equiv`, `rtl` |
 | constraints, crossings, structure, exceptions | as the specification | pass | closing run |
 | outline | 2:1 die, 5.095 to 5.150 mm2 | 3,205.44 x 1,602.72 um, 5.137 mm2 | closing run `size`, `goals` |
-| setup, `func`, slow corner | slack at least 0 | -0.665 ns, 2 of 12,815 endpoints (the root gate's enable); -1.639 ns on 88 before the ECO stage | closing run `slack` |
+| setup, `func`, slow corner | slack at least 0 | -0.660 ns, 2 of 12,815 endpoints (the root gate's enable); -1.639 ns on 88 before the ECO stage | closing run `slack` |
 | hold, both modes | slack at least 0 | met at every corner (-0.032 ns at one scan input before the ECO stage) | closing run `slack` |
 | `shift` mode setup, recovery, removal | slack at least 0 | met | closing run `slack` |
 | clocks | slew 150 ps at typical, port registers within the window | 22 of 22 items met | closing run `clocks` |
-| electrical | Liberty and SDC limits | 4 slew misses at macro inputs at the slow corner (worst 0.788 ns of 0.595), no capacitance miss; 33 slew and 7 capacitance misses before the ECO stage | closing run `electrical` |
+| electrical | Liberty and SDC limits | met (19 of 19 items); 33 slew and 7 capacitance misses before the ECO stage, 4 slew misses on the ECO route of commit `c8ae798` | closing run `electrical` |
 | routing | no router violation, no open or short | clean (14 router violations before the ECO stage's route) | closing run `routing` |
 | antennas | none | 68 nets over the ratio (worst 459.0 of 200) | closing run `antenna` |
-| DRC | no marker | clean (8 markers at the router's violations before the ECO stage's route); density not checked by sign-off | closing run `drc` |
+| DRC | no marker | clean (8 markers at the router's violations before the ECO stage's route, on the flow of `28a51f4`); density not checked by sign-off | closing run `drc` |
 | LVS | clean | clean (4 shorts before the ECO stage's route) | closing run `lvs` |
-| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% (9.88 mV) at sign-off's bench frame; 1.0 database: 0.82% (9.88 mV) at full rate, 1.03% scaled to 1.25 times, 0.36% quarter rate, 0.08% idle | closing run `ir`; `make workloads-ir` on the 1.0 database, `runs/ir_workload.png` |
+| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; 1.0 database: 0.82% (9.88 mV) at full rate, 1.03% scaled to 1.25 times, 0.36% quarter rate, 0.08% idle; ECO route of `c8ae798`: 0.82%, 0.36% and 0.08% | closing run `ir`; `make workloads-ir` on the 1.0 database (`runs/ir_workload.png`) and in the clean-checkout run of `5e1db89` |
 | power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks, closing run `power` |
 | flops behind clock gates | at least 90% | 98.4% | own checks, routed netlist |
 | idle cell power | at most 15% of full load | 3.0% | own checks, routed netlist, extracted parasitics |
@@ -75,34 +76,37 @@ reads them (capacitance times 1.12 at the slow corner, 0.88 at the fast one),
 by sizing up and a few buffers, and routes again only the nets it touched.
 Its route came clean, and with it routing, LVS and DRC; setup went
 from -1.639 ns to -0.665 ns and hold is met at every corner.
+Commit `e79ae4b` gives the stage a second round on its own first route's
+extraction: pins still over their slew or capacitance limit get a stronger
+driver, or a strong buffer after a driver that has no stronger cell, and the
+touched nets are routed again.
+That closed the last 4 slew misses.
 
-The closing run ended SIGNOFF FAIL: `routing`, `drc` and `lvs` failed only
-on their pending rows, under which nothing failed any more; the rows are
-removed from `signoff/pending` in the same commit as this figure.
-With that list, `signoff run ... --only routing,lvs,antenna,slack,electrical`
-on the same build ended SIGNOFF PARTIAL: `routing` and `lvs` passed, and
-`antenna`, `slack` and `electrical` were open, each under its row (`drc` was
-not run again).
+The closing run (flow of `e79ae4b`, 4,890 s) ended SIGNOFF OPEN: 27 checks
+passed, among them `electrical`, `routing`, `drc` and `lvs`, and only
+`slack` and `antenna` are open, each under its row.
 Open, each with its figure and the attempts made in `signoff/pending`:
 
-- setup in `func` at the slow corner, -0.665 ns at 2 endpoints: the root
+- setup in `func` at the slow corner, -0.660 ns at 2 endpoints: the root
   gate's enable, launched from `pixel_valid_reg` with the leaves, 4.9 ns
   after the root gate's own clock; that register takes a port, so no clock
-  tap may launch it earlier, and a shorter enable path in the RTL is not
-  tried.
-- electrical: 4 slew misses at macro inputs at the slow corner (worst
-  0.788 ns of 0.595 at `A_BIST_ADDR[3]` of bank 1 and line buffer 1), on
-  routed wires longer than the repair's estimate.
+  tap may launch it earlier.
+  A trial RTL that takes the frame start from a register of its own met the
+  enable at the tree (worst path there +0.159 ns, in the lanes), but its flow stopped at
+  global route in a segmentation fault of the router while removing
+  rebuffer chains; it is not applied (`runs/trial_root_wake.patch`,
+  `runs/closure.rst`).
 - antennas: 68 nets. The detailed-route stage's antenna rounds run only on a
   clean route and its route kept 14 violations on 8 threads; an antenna round
   after the ECO stage's clean route left 97 router violations and was set
   aside.
-Not run again on the ECO route: the three workloads' power and IR
-(`make workloads-ir`) and the figures in `doc/integration.rst`, which are
-those of the 1.0 database.
-No `make signoff` from a clean checkout has run on the ECO flow yet; one on
-commit `b8d6ef6` (the 1.0 flow, with its pending list and record) took
-3 h 53 min and ended SIGNOFF OPEN (see Use).
+The three workloads' power and IR (`make workloads-ir`) ran last in the
+clean-checkout run of `5e1db89`, on the ECO route of `c8ae798` (0.82%, 0.36%
+and 0.08%), and not on the closing route; `doc/integration.rst` still gives
+the 1.0 database's figures.
+No `make signoff` from a clean checkout has run on `e79ae4b`; its build
+continued a clean-checkout build of `5e1db89`, whose stages up to the
+detailed route are the same (see Use).
 
 ## Use
 
@@ -114,7 +118,8 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 the RTL, the flow through detailed placement with its checks and their eight
 bad-input cases, and `signoff run --early` on the placed database; on a clean
 clone with 4 sign-off threads it took 16 min alone, 28 min for commit
-`28a51f4` and 24 min for commit `291214a` beside other runs.
+`28a51f4`, 24 min for commit `291214a` and 25 min for commit `a2fbdae` beside
+other runs.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
@@ -124,16 +129,21 @@ routed database with their bad inputs (`make verify`, `make verify-bad`), the
 full `signoff run signoff/nishio_bnr.toml`, and then, only when sign-off ends
 PASS or OPEN, the IR drop picture and sign-off's power and IR run for each of
 the three workloads (`make ir-picture workloads-ir`).
-On 8 threads, a `make signoff` from a clean checkout of commit `b8d6ef6` (the
-flow of `28a51f4` with its matching pending list and record) took 3 h 53 min
-(13,959 s) with the IR picture and the three workload runs, and ended SIGNOFF
-OPEN; it rebuilt the same route (14 router violations) and shared the machine
-with the ECO flow's runs.
-An earlier one on `28a51f4` took 3 h 27 min and ended SIGNOFF FAIL on that
-commit's stale pending list and record (`runs/release.rst`).
-The ECO flow (commit `c8ae798`) has not had a clean-checkout run: its figures
-come from a build folder that ran the detailed-route stage onward on
-8 threads (`runs/closure.rst`, The ECO route).
+On 8 threads, a `make signoff` from a clean checkout of commit `5e1db89` (the
+ECO flow of `c8ae798` with its matching pending list and record) took
+4 h 43 min (16,993 s) with the IR picture and the three workload runs,
+and ended SIGNOFF OPEN (open: slack, electrical, antenna; `record` passed);
+its final DEF was identical to that of the build that `runs/signoff.csv` of
+`c8ae798` came from. It shared the machine with the runs below.
+One on commit `b8d6ef6` (the flow of `28a51f4` with its pending list and
+record) took 3 h 53 min and ended SIGNOFF OPEN, and an earlier one on
+`28a51f4` took 3 h 27 min and ended SIGNOFF FAIL on that commit's stale
+pending list and record (`runs/release.rst`).
+The flow of commit `e79ae4b` (the closing run) has not had a clean-checkout
+run: a copy of the clean-checkout build of `5e1db89`, whose stages up to the
+detailed route are the same, ran the ECO stage onward at `e79ae4b` on
+8 threads, then the own checks and sign-off (`runs/closure.rst`, The ECO
+second round in the chain).
 
 Other targets: `make bench`, `make place`, `make check`, `make early`,
 `make sources` (sign-off's feed points from the grid), and `make -C flow
