@@ -651,3 +651,7 @@ open under their rows, and ``frozen``, ``rebuilt``, ``levels``, ``faults``
 and ``record`` (written by this run) had nothing to judge.
 Mutants gave 26 of 30 and 18 of 20 with the same survivors (2, 16, 17 and 18
 of all), power 98.70 mW and IR drop 0.82%.
+``make ir-picture workloads-ir`` on the same build (1,454 s) gave the three
+workloads' sign-off power and IR drop: 98.70 mW and 0.82% (VDD 9.88 mV) at
+full rate, 33.42 mW and 0.36% (VSS) at quarter rate, 2.16 mW and 0.08% idle,
+the same as on the ECO route of ``c8ae798`` to the last digit shown.

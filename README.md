@@ -29,9 +29,9 @@ routed design of the flow of commit `e79ae4b`, whose ECO stage repairs slew
 and capacitance again on its own first route (`runs/closure.rst`, section The
 ECO second round in the chain; figures in `runs/signoff.csv`); "own checks"
 are `make -C verify all bad` on the same database.
-The three workloads' sign-off power and IR (`make workloads-ir`,
-`runs/workloads.rst`) ran on the database of the flow of commit `28a51f4`,
-release 1.0, and not again on a later route.
+The three workloads' sign-off power and IR (`make workloads-ir`), recorded on
+the 1.0 database in `runs/workloads.rst`, ran on the closing build too, with
+the same figures (`runs/closure.rst`).
 The block is flat, so sign-off's timing is its flat timing.
 
 | Target | Limit | Result | Run |
@@ -55,7 +55,7 @@ The block is flat, so sign-off's timing is its flat timing.
 | antennas | none | 68 nets over the ratio (worst 459.0 of 200) | closing run `antenna` |
 | DRC | no marker | clean (8 markers at the router's violations before the ECO stage's route, on the flow of `28a51f4`); density not checked by sign-off | closing run `drc` |
 | LVS | clean | clean (4 shorts before the ECO stage's route) | closing run `lvs` |
-| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; 1.0 database: 0.82% (9.88 mV) at full rate, 1.03% scaled to 1.25 times, 0.36% quarter rate, 0.08% idle; ECO route of `c8ae798`: 0.82%, 0.36% and 0.08% | closing run `ir`; `make workloads-ir` on the 1.0 database (`runs/ir_workload.png`) and in the clean-checkout run of `5e1db89` |
+| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; workloads on the closing route: 0.82% (9.88 mV) at full rate, 0.36% quarter rate, 0.08% idle, as on the ECO route of `c8ae798` and the 1.0 database (1.03% scaled to 1.25 times, 1.0 database) | closing run `ir`; `make ir-picture workloads-ir` on the closing build, on the clean-checkout build of `5e1db89` and on the 1.0 database (`runs/ir_workload.png`) |
 | power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks, closing run `power` |
 | flops behind clock gates | at least 90% | 98.4% | own checks, routed netlist |
 | idle cell power | at most 15% of full load | 3.0% | own checks, routed netlist, extracted parasitics |
@@ -100,10 +100,10 @@ Open, each with its figure and the attempts made in `signoff/pending`:
   clean route and its route kept 14 violations on 8 threads; an antenna round
   after the ECO stage's clean route left 97 router violations and was set
   aside.
-The three workloads' power and IR (`make workloads-ir`) ran last in the
-clean-checkout run of `5e1db89`, on the ECO route of `c8ae798` (0.82%, 0.36%
-and 0.08%), and not on the closing route; `doc/integration.rst` still gives
-the 1.0 database's figures.
+The three workloads' power and IR (`make ir-picture workloads-ir`, 1,454 s)
+gave 0.82%, 0.36% and 0.08% on the closing build, as on the ECO route of
+`c8ae798` in the clean-checkout run of `5e1db89`; `doc/integration.rst` still
+gives the 1.0 database's figures.
 No `make signoff` from a clean checkout has run on `e79ae4b`; its build
 continued a clean-checkout build of `5e1db89`, whose stages up to the
 detailed route are the same (see Use).
@@ -134,7 +134,8 @@ ECO flow of `c8ae798` with its matching pending list and record) took
 4 h 43 min (16,993 s) with the IR picture and the three workload runs,
 and ended SIGNOFF OPEN (open: slack, electrical, antenna; `record` passed);
 its final DEF was identical to that of the build that `runs/signoff.csv` of
-`c8ae798` came from. It shared the machine with the runs below.
+`c8ae798` came from. It shared the machine with the closing run's flow and
+sign-off.
 One on commit `b8d6ef6` (the flow of `28a51f4` with its pending list and
 record) took 3 h 53 min and ended SIGNOFF OPEN, and an earlier one on
 `28a51f4` took 3 h 27 min and ended SIGNOFF FAIL on that commit's stale
