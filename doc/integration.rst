@@ -10,19 +10,19 @@ function in the specification; this manual gives what the chip needs to place,
 power, clock, constrain and test the block.
 
 The block is not signed off.
-Every figure below comes from the closing run, the database that the flow of
-commit ``28a51f4`` builds in ``build/flow`` on the outline of the
-specification, section Physical outline (run record *Closure runs*, section
-The closing route), and each table names the file or make target it was read
-from.
-These figures replace those of the first full pass (run record *First full
-pass*), which had a smaller outline.
-The flow of commit ``c8ae798`` adds the ECO stage, which sizes up cells, adds
-a few buffers and routes their nets again (run record *Closure runs*, section
-The ECO route); outline, pins, feed points and the grid stay as below, and
-the views that ``make -C flow views`` builds from its database passed their
-model check within 1.8 ps at both corners, but the timing figures below were
-not read again from them.
+Every figure below comes from the closing database, which the flow of commit
+``e79ae4b`` builds in ``build/flow`` on the outline of the specification,
+section Physical outline (run record *Closure runs*, section The ECO second
+round in the chain).
+In that flow the ECO stage repairs the detailed route in two rounds, each on
+the extracted wires of the route before it, by sizing up cells and adding
+buffers, and routes the touched nets again.
+The stages up to the detailed route were built from a clean checkout of
+commit ``5e1db89``, whose stages up to that point are the same.
+Each table names the file or make target it was read from.
+Release 1.0 (run record *Release 1.0*) came from the flow of commit
+``28a51f4``, whose final stage takes the detailed route directly, so the
+timing figures of its views differ from these.
 
 
 Hand-off views
@@ -66,7 +66,7 @@ derived in the specification, section Physical outline.
 Origin is the die's south-west corner.
 
 Outline from ``build/flow/2_floorplan.rpt``, pin spans from the pin boxes of
-``build/flow/4_pins.odb`` (closing run, flow of commit ``28a51f4``):
+``build/flow/final.def`` (closing run, flow of commit ``e79ae4b``):
 
 ===================================== ==========================================
 Item                                  Value
@@ -138,7 +138,7 @@ The chip is expected to:
   is left to it (see Power and IR).
 
 Feed points from ``build/flow/6_pdn.rpt`` (closing run, flow of commit
-``28a51f4``), every pin 2.2 um wide:
+``e79ae4b``), every pin 2.2 um wide:
 
 ===== ====== ================================================ =====================
 Rail  Edge   x of the pin centres (um)                        y (um)
@@ -171,20 +171,22 @@ same values.
 
 Insertion delay at the rising edge, from ``report_clock_latency`` in
 ``build/flow/views/flat_slow.log`` and ``flat_fast.log``, written by
-``make -C flow check-views`` (closing run, flow of commit ``28a51f4``):
+``make -C flow check-views`` (closing run, flow of commit ``e79ae4b``):
 
 =========== ======================== ========================
 Clock       Slow, min to max (ns)    Fast, min to max (ns)
 =========== ======================== ========================
-``clk_pix`` 3.936 to 5.311           1.695 to 2.383
-``pclk``    1.119 to 1.325           0.487 to 0.574
+``clk_pix`` 3.923 to 5.361           1.686 to 2.383
+``pclk``    1.119 to 1.324           0.487 to 0.574
 ``tck``     1.177 to 2.072           0.528 to 0.848
 =========== ======================== ========================
 
-At the slow corner the earliest ``clk_pix`` pin is bank 6's ``A_CLK`` and the
-latest that of ``u_control.u_mbist.bist_en_reg``; the ``tck`` spread comes
-from the TAP's inferred clock gates (``u_control.u_tap.instruction[2]_reg`` at
-1.177 ns, ``data_shift[14]_reg`` at 2.072 ns).
+At both corners the earliest ``clk_pix`` pin is line buffer 0's ``A_CLK``.
+The latest is that of ``u_core.g_bank[7].u_bank.word[19]_reg`` at the slow
+corner and that of ``u_control.u_mbist.bist_en_reg`` at the fast corner.
+At the slow corner the ``tck`` spread comes from the TAP's inferred clock
+gates (``u_control.u_tap.instruction[2]_reg`` at 1.177 ns,
+``data_shift[14]_reg`` at 2.072 ns).
 
 The block's port budgets count from each clock's mean arrival at the block's
 registers, so the chip balances its tree against the block's registers and
@@ -295,21 +297,21 @@ database with each input and output at 0 ns against its clock at the pin, no
 on-chip variation and the loads above.
 They are read from ``build/flow/views/flat_slow.timing`` and
 ``flat_fast.timing``, written by ``make -C flow check-views`` (closing run,
-flow of commit ``28a51f4``):
+flow of commit ``e79ae4b``):
 
 =================================== ========= ================ ================
 Ports                               Clock     Slow (ns)        Fast (ns)
 =================================== ========= ================ ================
-``in_*`` setup / hold               clk_pix   -3.084 / 3.929   -1.474 / 1.812
-APB inputs setup / hold             pclk      6.081 / 0.565    1.994 / 0.301
-``tms``, ``tdi`` setup / hold       tck       2.208 / 0.504    0.678 / 0.261
+``in_*`` setup / hold               clk_pix   -3.084 / 3.767   -1.475 / 1.766
+APB inputs setup / hold             pclk      5.969 / 0.561    1.909 / 0.298
+``tms``, ``tdi`` setup / hold       tck       2.476 / 0.504    0.763 / 0.261
 ``scan_in[6:0]`` setup / hold       clk_pix   -2.721 / 3.942   -1.364 / 1.785
-``scan_in[7]`` setup / hold         pclk      -0.525 / 0.655   -0.284 / 0.332
-``out_*`` clock to output           clk_pix   5.465 to 5.658   2.391 to 2.459
-APB outputs clock to output         pclk      2.100 to 2.539   0.876 to 1.023
-``tdo`` clock to output             tck       2.687 to 2.723   1.118 to 1.131
-``scan_out[6:0]`` clock to output   clk_pix   6.372 to 7.041   2.641 to 2.893
-``scan_out[7]`` clock to output     pclk      2.931 to 3.144   1.134 to 1.210
+``scan_in[7]`` setup / hold         pclk      -0.526 / 0.657   -0.284 / 0.332
+``out_*`` clock to output           clk_pix   5.465 to 5.658   2.391 to 2.458
+APB outputs clock to output         pclk      2.075 to 2.541   0.868 to 1.024
+``tdo`` clock to output             tck       2.687 to 2.724   1.118 to 1.131
+``scan_out[6:0]`` clock to output   clk_pix   6.372 to 7.048   2.641 to 2.896
+``scan_out[7]`` clock to output     pclk      2.926 to 3.138   1.133 to 1.208
 =================================== ========= ================ ================
 
 A positive setup is the time the data must arrive ahead of the clock edge at
@@ -334,7 +336,7 @@ The chip must allow for this margin at the block's ports or time the block flat
 from its netlist, parasitics and constraints.
 The margins are printed by ``make -C flow check-views`` in
 ``build/flow/views/flat_slow.log`` and ``flat_fast.log`` (closing run, flow of
-commit ``28a51f4``):
+commit ``e79ae4b``):
 
 ============================= ================== ==================
 Figure                        Slow               Fast
@@ -391,10 +393,10 @@ A memory test runs March C- on all twelve macros at once on ``clk_pix``:
 #. Load MBIST_CTRL and shift in 0, which clears DONE and readies the next test.
 #. Reload the tables and, with the next frame, the line buffers.
 
-A test takes 10 x 512 access cycles of ``clk_pix``; on the closing netlist DONE
-read 1 over the TAP 5,387 ``clk_pix`` cycles after RUN was written, with
-``A_BIST_EN`` high for 5,122 cycles (``make -C verify mbist``, run record
-*Workloads, MBIST, scan and reset on the closing database*).
+A test takes 10 x 512 access cycles of ``clk_pix``.
+On the closing netlist DONE read 1 over the TAP 5,387 ``clk_pix`` cycles after
+RUN was written, with ``A_BIST_EN`` high for 5,122 cycles (``make -C verify
+mbist``, closing run, flow of commit ``e79ae4b``).
 Writing RUN 0 or asserting ``trst_n`` during a test aborts it with DONE at 0.
 
 
@@ -411,7 +413,7 @@ Outside test, ``scan_out`` shows the last flip-flop of each chain and toggles
 with the function.
 
 Chains from ``build/flow/7_gpl.chains``, the list that global placement writes
-as it stitches them (closing run, flow of commit ``28a51f4``):
+as it stitches them (closing run, flow of commit ``e79ae4b``):
 
 ====== ========= ============ ============= ==============
 Chain  Clock     Flip-flops   Scan-in port  Scan-out port
@@ -437,15 +439,15 @@ Every figure rests on the SRAM's Liberty energies and, for IR, on its abstract,
 so all are estimates.
 
 The three workloads ran on the closing netlist with their own activity and the
-extracted parasitics (run record *Workloads, MBIST, scan and reset on the
-closing database*):
+extracted parasitics (``make -C verify power`` and ``make workloads-ir``,
+closing run, flow of commit ``e79ae4b``):
 
 ======================= ============ ============ ============ ============= ===========
 Workload                Own check    Macros (mW)  Clock (mW)   Sign-off run  Worst drop
                         total (mW)                             power (mW)    (sign-off)
 ======================= ============ ============ ============ ============= ===========
 full rate               141.8        69.0         32.5         98.70         0.82%
-quarter rate (binned)   50.1         17.6         17.4         33.41         0.36%
+quarter rate (binned)   50.1         17.6         17.4         33.42         0.36%
 idle (clock running)    2.2          0.005        1.9          2.16          0.08%
 ======================= ============ ============ ============ ============= ===========
 
