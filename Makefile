@@ -31,11 +31,12 @@ verify-bad:
 ci: mutants check early
 
 # The whole flow from the RTL to the GDS and its hand-off views with their model check and its bad input, the
-# project's own checks on the routed database with their bad inputs, then every sign-off check.
+# project's own checks on the routed database with their bad inputs, then every sign-off check (SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv).
 signoff:
 	$(MAKE) -C flow gds views picture check-views check-views-bad
 	$(MAKE) -C verify all bad
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-picture workloads-ir
 
 # sign-off's feed points, from the supply pins that the grid stage placed

@@ -191,10 +191,10 @@ global_route -end_incremental -congestion_report_file $build_dir/12_eco.congesti
 filler_placement $fill_cells
 global_connect
 check_placement
-# The touched nets are routed again, and violations left go on as in the detailed-route stage. No antenna round
-# follows here: on this route one round took the nets over the ratio from 68 to 7 but left 97 router violations,
-# which a further call of eight passes did not lower (runs/closure.rst, Repair on the routed database), and a
-# clean route is worth more at sign-off than the antennas it would repair.
+# The touched nets are routed again, and violations left go on as in the detailed-route stage. The antennas are
+# left to the next stage: here a round with the cells free to move took the nets over the ratio from 68 to 7 but
+# left 97 router violations, which a further call of eight passes did not lower (runs/closure.rst, Repair on the
+# routed database).
 set violations [route 12_eco 8]
 set violations [route_on 12_eco $violations 2 8]
 
