@@ -11,14 +11,18 @@ power, clock, constrain and test the block.
 
 The block is not signed off.
 Every figure below comes from the closing database, which the flow of commit
-``e79ae4b`` builds in ``build/flow`` on the outline of the specification,
-section Physical outline (run record *Closure runs*, section The ECO second
-round in the chain).
+``ec5ec5b`` builds in ``build/flow`` on the outline of the specification,
+section Physical outline (run record *Closure runs*, section The antenna stage
+in the chain).
 In that flow the ECO stage repairs the detailed route in two rounds, each on
 the extracted wires of the route before it, by sizing up cells and adding
 buffers, and routes the touched nets again.
-The stages up to the detailed route were built from a clean checkout of
-commit ``5e1db89``, whose stages up to that point are the same.
+The antenna stage then places 84 diodes on the ECO stage's clean route, with
+every other cell locked in place, and the design is routed again.
+The stages up to and including the ECO stage were built from a clean checkout
+of commit ``9eb93d9``, whose stages up to that point are the same.
+Sign-off's workload power and IR are the one exception, since they were read
+on the ECO stage's database (see Power and IR).
 Each table names the file or make target it was read from.
 Release 1.0 (run record *Release 1.0*) came from the flow of commit
 ``28a51f4``, whose final stage takes the detailed route directly, so the
@@ -66,7 +70,7 @@ derived in the specification, section Physical outline.
 Origin is the die's south-west corner.
 
 Outline from ``build/flow/2_floorplan.rpt``, pin spans from the pin boxes of
-``build/flow/final.def`` (closing run, flow of commit ``e79ae4b``):
+``build/flow/final.def`` (closing run, flow of commit ``ec5ec5b``):
 
 ===================================== ==========================================
 Item                                  Value
@@ -138,7 +142,7 @@ The chip is expected to:
   is left to it (see Power and IR).
 
 Feed points from ``build/flow/6_pdn.rpt`` (closing run, flow of commit
-``e79ae4b``), every pin 2.2 um wide:
+``ec5ec5b``), every pin 2.2 um wide:
 
 ===== ====== ================================================ =====================
 Rail  Edge   x of the pin centres (um)                        y (um)
@@ -171,12 +175,12 @@ same values.
 
 Insertion delay at the rising edge, from ``report_clock_latency`` in
 ``build/flow/views/flat_slow.log`` and ``flat_fast.log``, written by
-``make -C flow check-views`` (closing run, flow of commit ``e79ae4b``):
+``make -C flow check-views`` (closing run, flow of commit ``ec5ec5b``):
 
 =========== ======================== ========================
 Clock       Slow, min to max (ns)    Fast, min to max (ns)
 =========== ======================== ========================
-``clk_pix`` 3.923 to 5.361           1.686 to 2.383
+``clk_pix`` 3.914 to 5.356           1.684 to 2.383
 ``pclk``    1.119 to 1.324           0.487 to 0.574
 ``tck``     1.177 to 2.072           0.528 to 0.848
 =========== ======================== ========================
@@ -297,21 +301,21 @@ database with each input and output at 0 ns against its clock at the pin, no
 on-chip variation and the loads above.
 They are read from ``build/flow/views/flat_slow.timing`` and
 ``flat_fast.timing``, written by ``make -C flow check-views`` (closing run,
-flow of commit ``e79ae4b``):
+flow of commit ``ec5ec5b``):
 
 =================================== ========= ================ ================
 Ports                               Clock     Slow (ns)        Fast (ns)
 =================================== ========= ================ ================
-``in_*`` setup / hold               clk_pix   -3.084 / 3.767   -1.475 / 1.766
-APB inputs setup / hold             pclk      5.969 / 0.561    1.909 / 0.298
-``tms``, ``tdi`` setup / hold       tck       2.476 / 0.504    0.763 / 0.261
-``scan_in[6:0]`` setup / hold       clk_pix   -2.721 / 3.942   -1.364 / 1.785
-``scan_in[7]`` setup / hold         pclk      -0.526 / 0.657   -0.284 / 0.332
-``out_*`` clock to output           clk_pix   5.465 to 5.658   2.391 to 2.458
-APB outputs clock to output         pclk      2.075 to 2.541   0.868 to 1.024
-``tdo`` clock to output             tck       2.687 to 2.724   1.118 to 1.131
-``scan_out[6:0]`` clock to output   clk_pix   6.372 to 7.048   2.641 to 2.896
-``scan_out[7]`` clock to output     pclk      2.926 to 3.138   1.133 to 1.208
+``in_*`` setup / hold               clk_pix   -3.083 / 3.766   -1.474 / 1.765
+APB inputs setup / hold             pclk      6.014 / 0.559    1.922 / 0.297
+``tms``, ``tdi`` setup / hold       tck       2.476 / 0.504    0.764 / 0.261
+``scan_in[6:0]`` setup / hold       clk_pix   -2.724 / 3.939   -1.365 / 1.784
+``scan_in[7]`` setup / hold         pclk      -0.529 / 0.659   -0.285 / 0.333
+``out_*`` clock to output           clk_pix   5.463 to 5.657   2.391 to 2.458
+APB outputs clock to output         pclk      2.079 to 2.547   0.869 to 1.026
+``tdo`` clock to output             tck       2.689 to 2.726   1.118 to 1.132
+``scan_out[6:0]`` clock to output   clk_pix   6.369 to 7.047   2.640 to 2.895
+``scan_out[7]`` clock to output     pclk      2.925 to 3.138   1.133 to 1.208
 =================================== ========= ================ ================
 
 A positive setup is the time the data must arrive ahead of the clock edge at
@@ -325,8 +329,8 @@ The wider tolerance at the outputs covers the model's loss of each output
 wire's resistance, since it lumps the wire's capacitance at the driver.
 On the closing views both models passed with all 264 figures
 (``build/flow/views/check_slow.log`` and ``check_fast.log``).
-Setup and hold agree to under 0.1 ps, and clock-to-output to 1.8 ps at most
-(``prdata[0]`` at the slow corner).
+Setup and hold agree to under 0.1 ps, and clock-to-output to 1.9 ps at most
+(``prdata[7]`` at the slow corner).
 ``make -C flow check-views-bad`` gives the check a copy of the slow model whose
 hold at ``in_valid`` is 0.2 ns short, and the check refused it on the closing
 views (``make signoff`` runs both).
@@ -336,12 +340,12 @@ The chip must allow for this margin at the block's ports or time the block flat
 from its netlist, parasitics and constraints.
 The margins are printed by ``make -C flow check-views`` in
 ``build/flow/views/flat_slow.log`` and ``flat_fast.log`` (closing run, flow of
-commit ``e79ae4b``):
+commit ``ec5ec5b``):
 
 ============================= ================== ==================
 Figure                        Slow               Fast
 ============================= ================== ==================
-input setup                   0.394 ns           0.146 ns
+input setup                   0.396 ns           0.146 ns
 input hold                    0.336 ns           0.146 ns
 clock to output, latest       0.352 ns later     0.145 ns later
 clock to output, earliest     0.341 ns earlier   0.142 ns earlier
@@ -396,7 +400,7 @@ A memory test runs March C- on all twelve macros at once on ``clk_pix``:
 A test takes 10 x 512 access cycles of ``clk_pix``.
 On the closing netlist DONE read 1 over the TAP 5,387 ``clk_pix`` cycles after
 RUN was written, with ``A_BIST_EN`` high for 5,122 cycles (``make -C verify
-mbist``, closing run, flow of commit ``e79ae4b``).
+mbist``, closing run, flow of commit ``ec5ec5b``).
 Writing RUN 0 or asserting ``trst_n`` during a test aborts it with DONE at 0.
 
 
@@ -413,7 +417,7 @@ Outside test, ``scan_out`` shows the last flip-flop of each chain and toggles
 with the function.
 
 Chains from ``build/flow/7_gpl.chains``, the list that global placement writes
-as it stitches them (closing run, flow of commit ``e79ae4b``):
+as it stitches them (closing run, flow of commit ``ec5ec5b``):
 
 ====== ========= ============ ============= ==============
 Chain  Clock     Flip-flops   Scan-in port  Scan-out port
@@ -438,9 +442,13 @@ Power is at the typical corner (1.20 V, 25 C).
 Every figure rests on the SRAM's Liberty energies and, for IR, on its abstract,
 so all are estimates.
 
-The three workloads ran on the closing netlist with their own activity and the
-extracted parasitics (``make -C verify power`` and ``make workloads-ir``,
-closing run, flow of commit ``e79ae4b``):
+The three workloads ran with their own activity and the extracted parasitics.
+The own check (``make -C verify power``) ran on the closing netlist (closing
+run, flow of commit ``ec5ec5b``).
+Sign-off's runs (``make workloads-ir``) ran on the ECO stage's database, which
+is the closing database without the antenna stage's diodes.
+That database was built by the flow of commit ``e79ae4b``, and its final DEF is
+identical to that of a clean-checkout build of commit ``9eb93d9``.
 
 ======================= ============ ============ ============ ============= ===========
 Workload                Own check    Macros (mW)  Clock (mW)   Sign-off run  Worst drop
