@@ -655,3 +655,121 @@ of all), power 98.70 mW and IR drop 0.82%.
 workloads' sign-off power and IR drop: 98.70 mW and 0.82% (VDD 9.88 mV) at
 full rate, 33.42 mW and 0.36% (VSS) at quarter rate, 2.16 mW and 0.08% idle,
 the same as on the ECO route of ``c8ae798`` to the last digit shown.
+
+Diodes with every cell locked (trial on the closing route)
+----------------------------------------------------------
+
+The closing route kept 68 nets over the antenna ratio.
+An antenna round on the ECO route with the cells free had taken them to 7 but
+left 97 router violations that eight further passes did not lower (section
+The ECO route).
+This trial ran one round on the closing database of the flow of ``e79ae4b``
+(``12_eco.odb``) with every placed cell locked while ``repair_antennas`` placed
+its diodes, so that the diodes could only take free sites, then filled the
+rows again and routed (8 threads, 1,954 s beside other runs):
+
+* ``repair_antennas`` (3 iterations, 10% margin) found 68 nets and inserted
+  80 diodes; its own check then read 4 nets and 0. No cell moved.
+* Router counts after passes 0 to 6: 1,499, 209, 162, 14, 8, 8 and 0.
+* ``check_antennas`` on the new route: 4 nets over the ratio (cumulative
+  ratios 221 to 366 of 200). Two of them were new (``u_core.bank_word[385]``
+  and ``[386]``), since the router had changed their wires.
+
+A locked round kept the route clean, and the nets it left were few, so the
+flow gained an antenna stage after the ECO stage (``flow/antenna.tcl``): it
+runs such rounds, at most three, while the route is clean and nets are left,
+and drops a route that a round leaves with violations for the ECO stage's
+database.
+
+Root gate enable from pixel_wake through the flow (trial)
+---------------------------------------------------------
+
+The trial RTL of section Root gate enable from a register of its own went on
+from the clean-checkout build of its tree, with the global-route stage no
+longer removing chains of rebuffer cells (the removal had crashed the router
+there), and the flow of ``e79ae4b`` after it, 8 threads, beside other runs:
+
+============================== ============================ ============================
+Stage, slow corner, ``func``   flow of ``e79ae4b``          trial
+============================== ============================ ============================
+global route before repair     -0.751 ns, 85 endpoints      -0.600 ns, 63 endpoints
+global route after repair      -0.201 ns, 8 endpoints       -0.071 ns, 6 endpoints
+                                                            (normalizer, lane arithmetic)
+global route hold fast / slow  +0.100 / +0.144 ns           +0.093 / +0.190 ns
+global route overflow          0                            0
+detailed route, 8 passes       21,322 to 14 violations      19,025 to 60 violations
+further call of 8 passes       29 to 14                     120 to 116 (kept, see below)
+detailed route setup           -1.639 ns, 88 endpoints      -0.353 ns, 3 endpoints
+detailed route hold fast/slow  +0.005 / -0.032 ns           -0.070 / -0.054 ns
+ECO stage route, 8 passes      697 to 0                     599 to 38
+ECO further call               not needed                   80, 80, 80, 74 after passes
+                                                            0 to 3, then stopped
+============================== ============================ ============================
+
+The global route took 1,590 s and the stage ran through; the root enable was
+not among the failing endpoints there or on the detailed route.
+The route did not come clean.
+After the ECO stage's eight passes 38 violations were left, 31 shorts and 7
+spacing errors, 22 on Metal4, 14 on TopMetal1 and 2 on Metal5, nearly all at
+x = 2,100 to 2,300 um over the south inner macro row (y = 300 to 530 um) and
+the north inner row (y = 1,000 to 1,270 um).
+One of them, ``net16895``, runs from a buffer south of bank 5 to a buffer
+north of it and to the macro's ``A_BIST_ADDR[0]``, and its Metal4 wire lies
+along the macro's east edge, on the macro's ``VSS`` pin and the routing
+obstruction.
+These are the crossings of the macro rows that the closing route had
+resolved; with this placement the router did not find room for them within
+its caps.
+The further call of the detailed-route stage raised its count from 60 to 116
+and the stage kept that route, since ``route_on`` stops on a count that does
+not fall but does not go back to the better route; this is a weakness of the
+flow, left as it is.
+The run was stopped in the ECO stage's further call, to give the cores to the
+antenna stage's run, so it has no final timing and no sign-off.
+The RTL stays out of the design (``runs/trial_root_wake.patch``, now with the
+global-route change that let the stage run).
+
+The antenna stage in the chain
+------------------------------
+
+The closing run's build: the ``make signoff`` from a clean checkout of
+``9eb93d9`` (8 threads) built the flow through the ECO stage, and its final DEF
+was identical to that of the closing build of ``e79ae4b`` (MD5
+``7ae52224ff5faf6206a049d649360867``).
+The antenna stage of commit ``ec5ec5b`` then ran on that ECO database (8
+threads, 2,960 s beside other runs), in a folder of its own, with the script
+as first committed, which stopped on a missing report procedure after it had
+saved its database; ``ec5ec5b`` adds the procedure's source line and changes
+nothing before the save.
+A copy of the clean-checkout build folder took that database (the ECO stage's
+script differs from ``9eb93d9``'s in one comment only, so the stage was not
+run again) and ran ``make -C flow gds``, then ``signoff run
+signoff/nishio_bnr.toml -j 8 --record`` beside ``make -C flow views picture
+check-views check-views-bad`` and ``make -C verify all bad``.
+
+* Round 1: 68 nets over the ratio, 80 diodes, no cell moved; router counts
+  after passes 0 to 6: 1,499, 209, 162, 14, 8, 8 and 0, as in the trial.
+* Round 2: 4 nets, 4 diodes; router counts after passes 0 to 3: 87, 31, 37
+  and 0.
+* ``check_antennas`` then read 0 nets, so no third round ran.
+  The design holds 178 ``sg13g2_antennanp`` cells, 94 of them from global
+  route.
+* The flow's report on the stage's extraction: setup -0.661 ns (2
+  endpoints), against -0.660 ns on the ECO route.
+
+``signoff run signoff/nishio_bnr.toml -j 8 --record`` (``runs/signoff.csv``),
+with the pending list of commit ``1eb3db3``, took 5,233 s (``drc`` 5,198 s)
+and ended SIGNOFF OPEN: 28 checks passed and only ``slack`` was open, under
+its row (setup -0.661 ns ``func`` slow, 2 of 12,815 endpoints, 0.687 ns in
+all, the root gate's enable from ``pixel_valid_reg``).
+``antenna`` passed (0 nets), as did ``routing`` (6 of 6), ``lvs`` (10 of 10),
+``drc`` (3 of 3), ``electrical`` (19 of 19, diodes counted as capacitance),
+``clocks`` (22 of 22) and hold at every corner in both modes (+0.050 ns).
+Mutants gave 26 of 30 and 18 of 20 with the same survivors, power 98.69 mW and
+IR drop 0.82%.
+The views passed their model check within 1.9 ps at both corners and refused
+the spoiled model, and ``make -C verify all bad`` passed with the figures in
+``own_checks.rst`` and refused all ten bad inputs.
+The three workloads' IR was not run again on this database; on the
+clean-checkout build of ``9eb93d9`` (the same database without the 84
+diodes) it gave 0.82%, 0.36% and 0.08%.

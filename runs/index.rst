@@ -308,3 +308,43 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 0 router violations, 68 antenna nets, no DRC marker, no electrical miss
      - 56.3% utilization
      - ``closure.rst``, ``signoff.csv``
+   * - diodes with every cell locked, trial on the closing route
+     - ``runs/closure.rst`` script on the database of ``e79ae4b``
+     - one antenna round and its route
+     - not read
+     - not read
+     - not read
+     - not run
+     - 0 router violations after 7 passes, 68 to 4 antenna nets, 80 diodes, no cell moved
+     - not recorded
+     - ``closure.rst``
+   * - root gate enable from ``pixel_wake`` through the flow (trial, not applied)
+     - ``runs/trial_root_wake.patch`` on ``31e8ab8``, from the clean-checkout build of its tree
+     - ECO stage, stopped in its further call
+     - -0.071 at global route; -0.353 on the detailed route
+     - -0.151 at global route; -0.379 on the detailed route
+     - +0.093 fast, +0.190 slow at global route; -0.070 fast, -0.054 slow on the detailed route
+     - 0
+     - 60 then 116 router violations on the detailed route, 38 after the ECO stage's passes
+     - not recorded
+     - ``closure.rst``
+   * - ``make signoff`` from a clean checkout
+     - ``9eb93d9`` (flow of ``e79ae4b``)
+     - views, picture, own checks, sign-off, workload IR
+     - -0.660 sign-off
+     - -0.686
+     - met sign-off
+     - 0
+     - 0 router violations, 68 antenna nets, DRC clean; final DEF identical to ``e79ae4b``'s closing build
+     - 56.3% utilization
+     - ``release.rst``
+   * - closing run: antenna stage in the chain
+     - ``ec5ec5b`` (clean-checkout build of ``9eb93d9`` to the ECO stage, then antenna stage onward)
+     - views, picture, own checks, sign-off
+     - -0.661 flow and sign-off
+     - -0.687
+     - met sign-off
+     - 0
+     - 0 router violations, 0 antenna nets (84 diodes), DRC clean, no electrical miss
+     - 56.3% utilization
+     - ``closure.rst``, ``signoff.csv``

@@ -52,6 +52,12 @@ On the route of the ECO stage's second round (flow of commit ``e79ae4b``,
 ``closure.rst``, The ECO second round in the chain) it gave the same figures
 again (full-rate power 141.754 mW, idle cells 2.159 mW), and all ten bad
 inputs were refused.
+On the closing database of the antenna stage (flow of commit ``ec5ec5b``,
+``closure.rst``, The antenna stage in the chain) ``make -C verify all bad``
+gave 7 x 729 and 1 x 334 flops with none off a chain, 0 of 50 outputs unknown
+after reset, 98.4% gated, MBIST DONE after 5,387 cycles with no fail flag,
+utilization 56.3%, full-rate power 141.757 mW, quarter rate 35.3% and idle
+cells 3.0% (2.155 mW), and all ten bad inputs were refused.
 
 Each script refused its bad input in every run: swapped scan inputs in chain 3
 (the pattern arrived after 727 shifts), a cut reset on ``out_valid``, bypassed

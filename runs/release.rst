@@ -59,6 +59,16 @@ its records), 8 threads                         IR picture and workload     01:0
                                                                             flow runs and their sign-off,
                                                                             and was paused for about a
                                                                             minute
+``make signoff``, clean checkout of             SIGNOFF OPEN, after         started 02:24, ended 08:01
+``9eb93d9`` (the flow of ``e79ae4b`` and its    20,214 s (5 h 37 min),      UTC (22 December); open:
+records), 8 threads                             IR picture and workload     slack, antenna; ``record``
+                                                runs included               passed; final DEF identical
+                                                                            to the closing build of
+                                                                            ``e79ae4b``; workload IR
+                                                                            0.82%, 0.36% and 0.08%;
+                                                                            shared the machine with a
+                                                                            trial flow and the closing
+                                                                            run of ``ec5ec5b``
 ``signoff run ... -j 7 --record`` on the        SIGNOFF FAIL                failed: ``clocks``, only on
 closing build (``runs/signoff.csv``)                                        its pending row, which
                                                                             nothing failed under any more;

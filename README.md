@@ -15,7 +15,7 @@ buffers hold the window's lines; a TAP runs memory BIST on all twelve macros.
 
 The picture shows the cells and macros of the closing run's routed design
 (drawn by `flow/picture.py` from the final DEF of the flow of commit
-`e79ae4b`): a 2:1 die with four rows of
+`ec5ec5b`): a 2:1 die with four rows of
 three SRAM macros, the lanes and crossbar in the central band with the pixel
 stream entering at mid-height on the west edge, the registers of the outer
 macros in the channels between the rows, and the normalizer, APB slave, TAP
@@ -25,13 +25,13 @@ and MBIST at the east end.
 
 Figures name the run that made them.
 "Closing run" is `signoff run signoff/nishio_bnr.toml -j 8 --record` on the
-routed design of the flow of commit `e79ae4b`, whose ECO stage repairs slew
-and capacitance again on its own first route (`runs/closure.rst`, section The
-ECO second round in the chain; figures in `runs/signoff.csv`); "own checks"
-are `make -C verify all bad` on the same database.
-The three workloads' sign-off power and IR (`make workloads-ir`), recorded on
-the 1.0 database in `runs/workloads.rst`, ran on the closing build too, with
-the same figures (`runs/closure.rst`).
+routed design of the flow of commit `ec5ec5b`, whose antenna stage puts diodes
+on the ECO stage's clean route with every cell locked (`runs/closure.rst`,
+section The antenna stage in the chain; figures in `runs/signoff.csv`); "own
+checks" are `make -C verify all bad` on the same database.
+The three workloads' sign-off power and IR (`make workloads-ir`) ran on the
+clean-checkout build of `9eb93d9`, whose database is the closing one without
+the antenna stage's 84 diodes (`runs/release.rst`).
 The block is flat, so sign-off's timing is its flat timing.
 
 | Target | Limit | Result | Run |
@@ -46,23 +46,23 @@ The block is flat, so sign-off's timing is its flat timing.
 | equivalence | routed netlist equals synthesis and RTL | pass | closing run `equiv`, `rtl` |
 | constraints, crossings, structure, exceptions | as the specification | pass | closing run |
 | outline | 2:1 die, 5.095 to 5.150 mm2 | 3,205.44 x 1,602.72 um, 5.137 mm2 | closing run `size`, `goals` |
-| setup, `func`, slow corner | slack at least 0 | -0.660 ns, 2 of 12,815 endpoints (the root gate's enable); -1.639 ns on 88 before the ECO stage | closing run `slack` |
+| setup, `func`, slow corner | slack at least 0 | -0.661 ns, 2 of 12,815 endpoints (the root gate's enable); -1.639 ns on 88 before the ECO stage | closing run `slack` |
 | hold, both modes | slack at least 0 | met at every corner (-0.032 ns at one scan input before the ECO stage) | closing run `slack` |
 | `shift` mode setup, recovery, removal | slack at least 0 | met | closing run `slack` |
 | clocks | slew 150 ps at typical, port registers within the window | 22 of 22 items met | closing run `clocks` |
 | electrical | Liberty and SDC limits | met (19 of 19 items); 33 slew and 7 capacitance misses before the ECO stage, 4 slew misses on the ECO route of commit `c8ae798` | closing run `electrical` |
 | routing | no router violation, no open or short | clean (14 router violations before the ECO stage's route) | closing run `routing` |
-| antennas | none | 68 nets over the ratio (worst 459.0 of 200) | closing run `antenna` |
+| antennas | none | none (68 nets, worst 459.0 of 200, before the antenna stage) | closing run `antenna` |
 | DRC | no marker | clean (8 markers at the router's violations before the ECO stage's route, on the flow of `28a51f4`); density not checked by sign-off | closing run `drc` |
 | LVS | clean | clean (4 shorts before the ECO stage's route) | closing run `lvs` |
-| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; workloads on the closing route: 0.82% (9.88 mV) at full rate, 0.36% quarter rate, 0.08% idle, as on the ECO route of `c8ae798` and the 1.0 database (1.03% scaled to 1.25 times, 1.0 database) | closing run `ir`; `make ir-picture workloads-ir` on the closing build, on the clean-checkout build of `5e1db89` and on the 1.0 database (`runs/ir_workload.png`) |
+| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; workloads on the ECO route: 0.82% (9.88 mV) at full rate, 0.36% quarter rate, 0.08% idle (1.03% scaled to 1.25 times, 1.0 database) | closing run `ir`; `make ir-picture workloads-ir` on the clean-checkout build of `9eb93d9`, and earlier builds (`runs/ir_workload.png`) |
 | power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks, closing run `power` |
 | flops behind clock gates | at least 90% | 98.4% | own checks, routed netlist |
 | idle cell power | at most 15% of full load | 3.0% | own checks, routed netlist, extracted parasitics |
 | quarter-rate power | at most 40% of full load | 35.3% | own checks, routed netlist, extracted parasitics |
 | macro enables | no macro enabled without an access | none at full and quarter rate | own checks |
 | MBIST, scan, reset on the routed netlist | MBIST passes and fails on a fault; chains at their length; no unknown output | MBIST DONE after 5,387 cycles, no fail flag, faulty model flagged (0x400); 7 x 729 and 1 x 334 flops; 0 of 50 outputs unknown | own checks |
-| timing models | within 20 ps (50 ps clock to output) of flat timing | within 1.8 ps at both corners, 264 figures each; a spoiled model refused | `make -C flow check-views check-views-bad` on the closing database |
+| timing models | within 20 ps (50 ps clock to output) of flat timing | within 1.9 ps at both corners, 264 figures each; a spoiled model refused | `make -C flow check-views check-views-bad` on the closing database |
 | utilization | 53% at the outline | 56.3% of the core after tree, repair and hold buffers (52.8% synthesized) | own checks |
 
 ## Status
@@ -82,31 +82,36 @@ driver, or a strong buffer after a driver that has no stronger cell, and the
 touched nets are routed again.
 That closed the last 4 slew misses.
 
-The closing run (flow of `e79ae4b`, 4,890 s) ended SIGNOFF OPEN: 27 checks
-passed, among them `electrical`, `routing`, `drc` and `lvs`, and only
-`slack` and `antenna` are open, each under its row.
-Open, each with its figure and the attempts made in `signoff/pending`:
+Commit `ec5ec5b` adds an antenna stage after the ECO stage.
+On the ECO stage's clean route it locks every placed cell while the repair
+places diodes, so that they take free sites only, and routes again; it runs
+such rounds while the route is clean and nets are left, at most three.
+An earlier round with the cells free had moved them and left 97 router
+violations.
+On the clean-checkout build of `9eb93d9` two rounds put in 84 diodes and took
+the nets over the antenna ratio from 68 to 4 and then 0, with the route clean
+after each.
 
-- setup in `func` at the slow corner, -0.660 ns at 2 endpoints: the root
+The closing run (flow of `ec5ec5b`, 5,233 s beside other runs) ended SIGNOFF OPEN: 28 checks passed, among them `antenna`, `electrical`, `routing`, `drc` and `lvs`, and only `slack` is open, under its row.
+Open, with its figure and the attempts made in `signoff/pending`:
+
+- setup in `func` at the slow corner, -0.661 ns at 2 endpoints: the root
   gate's enable, launched from `pixel_valid_reg` with the leaves, 4.9 ns
   after the root gate's own clock; that register takes a port, so no clock
   tap may launch it earlier.
   A trial RTL that takes the frame start from a register of its own met the
-  enable at the tree (worst path there +0.159 ns, in the lanes), but its flow stopped at
-  global route in a segmentation fault of the router while removing
-  rebuffer chains; it is not applied (`runs/trial_root_wake.patch`,
-  `runs/closure.rst`).
-- antennas: 68 nets. The detailed-route stage's antenna rounds run only on a
-  clean route and its route kept 14 violations on 8 threads; an antenna round
-  after the ECO stage's clean route left 97 router violations and was set
-  aside.
-The three workloads' power and IR (`make ir-picture workloads-ir`, 1,454 s)
-gave 0.82%, 0.36% and 0.08% on the closing build, as on the ECO route of
-`c8ae798` in the clean-checkout run of `5e1db89`; `doc/integration.rst` still
-gives the 1.0 database's figures.
-No `make signoff` from a clean checkout has run on `e79ae4b`; its build
-continued a clean-checkout build of `5e1db89`, whose stages up to the
-detailed route are the same (see Use).
+  enable at the tree and at global route (-0.071 ns there, in the lanes and
+  normalizer, once the global-route stage kept its rebuffer chains, whose
+  removal had crashed the router), but its route did not come clean: 38
+  router violations over the inner macro rows were left after the ECO stage's
+  passes. It is not applied (`runs/trial_root_wake.patch`, `runs/closure.rst`).
+
+A `make signoff` from a clean checkout of `9eb93d9` (the flow of `e79ae4b`)
+took 20,214 s (5 h 37 min, beside the closing run's stage, own checks and sign-off) with the IR picture and the three workload runs, and ended SIGNOFF OPEN (open: slack, antenna; `record` passed; workload IR 0.82%, 0.36% and 0.08%).
+Its final DEF is identical to that of the build that the previous closing run
+came from, and its ECO database is the one the antenna stage of the closing
+run started from.
+No `make signoff` from a clean checkout has run on `ec5ec5b` (see Use).
 
 ## Use
 
@@ -118,8 +123,8 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 the RTL, the flow through detailed placement with its checks and their eight
 bad-input cases, and `signoff run --early` on the placed database; on a clean
 clone with 4 sign-off threads it took 16 min alone, 28 min for commit
-`28a51f4`, 24 min for commit `291214a` and 25 min for commit `a2fbdae` beside
-other runs.
+`28a51f4`, 24 min for commit `291214a`, 25 min for commit `a2fbdae` and
+27 min for commit `abe1452` beside other runs.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
@@ -129,7 +134,14 @@ routed database with their bad inputs (`make verify`, `make verify-bad`), the
 full `signoff run signoff/nishio_bnr.toml`, and then, only when sign-off ends
 PASS or OPEN, the IR drop picture and sign-off's power and IR run for each of
 the three workloads (`make ir-picture workloads-ir`).
-On 8 threads, a `make signoff` from a clean checkout of commit `5e1db89` (the
+`make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run.
+On 8 threads, a `make signoff` from a clean checkout of commit `9eb93d9` (the
+flow of `e79ae4b` with its pending list and record) took
+5 h 37 min (20,214 s) beside other runs, with the IR picture and the three
+workload runs, and ended SIGNOFF OPEN (open: slack, antenna; `record`
+passed); its final DEF was identical to that of the closing build of
+`e79ae4b`.
+One from a clean checkout of commit `5e1db89` (the
 ECO flow of `c8ae798` with its matching pending list and record) took
 4 h 43 min (16,993 s) with the IR picture and the three workload runs,
 and ended SIGNOFF OPEN (open: slack, electrical, antenna; `record` passed);
@@ -140,24 +152,26 @@ One on commit `b8d6ef6` (the flow of `28a51f4` with its pending list and
 record) took 3 h 53 min and ended SIGNOFF OPEN, and an earlier one on
 `28a51f4` took 3 h 27 min and ended SIGNOFF FAIL on that commit's stale
 pending list and record (`runs/release.rst`).
-The flow of commit `e79ae4b` (the closing run) has not had a clean-checkout
-run: a copy of the clean-checkout build of `5e1db89`, whose stages up to the
-detailed route are the same, ran the ECO stage onward at `e79ae4b` on
-8 threads, then the own checks and sign-off (`runs/closure.rst`, The ECO
-second round in the chain).
+The flow of commit `ec5ec5b` (the closing run) has not had a clean-checkout
+run: its antenna stage ran on the ECO database of the clean-checkout build of
+`9eb93d9`, whose stages up to the ECO stage are the same, and a copy of that
+build folder ran the final stage onward at `ec5ec5b` on 8 threads, then the
+own checks and sign-off (`runs/closure.rst`, The antenna stage in the chain).
 
 Other targets: `make bench`, `make place`, `make check`, `make early`,
 `make sources` (sign-off's feed points from the grid), and `make -C flow
 <stage>` for one stage of the flow (`synth`, `floorplan`, `macros`, `pins`,
-`scan`, `pdn`, `gpl`, `dpl`, `cts`, `grt`, `drt`, `eco`, `final`, `gds`,
-`views`, `picture`).
+`scan`, `pdn`, `gpl`, `dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`, `final`,
+`gds`, `views`, `picture`).
 A stage reruns when the content of one of its inputs changes, or when its
 stamp is newer than its database.
 The router's passes are capped: eight in the detailed-route stage, then up to
 two further calls of eight while the count falls, so a route that does not
 come clean still reaches sign-off, which counts what is left.
-The ECO stage (`make -C flow eco`) follows the detailed route and the final
-stage takes its database.
+A further call that raises the count leaves its own route in the database,
+not the better one before it.
+The ECO stage follows the detailed route, the antenna stage follows the ECO
+stage, and the final stage takes the antenna stage's database.
 
 ## Tools
 
