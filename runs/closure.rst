@@ -773,3 +773,83 @@ the spoiled model, and ``make -C verify all bad`` passed with the figures in
 The three workloads' IR was not run again on this database; on the
 clean-checkout build of ``9eb93d9`` (the same database without the 84
 diodes) it gave 0.82%, 0.36% and 0.08%.
+
+A clean checkout of the closing flow
+------------------------------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout of
+``7eb00d7`` (the flow of ``ec5ec5b`` with the pending list of ``1eb3db3``) ran alone on the machine from 11:27 to 13:33 UTC on 22 December,
+7,565 s in all, ``drc`` 1,859 s of it.
+It ended SIGNOFF OPEN with 28 checks passed and only ``slack`` open, and the
+20 figures it wrote to ``runs/signoff.csv`` are the committed ones, byte for
+byte (``git diff`` in the checkout showed no change).
+Its workload runs are the first on the database with the diodes: 0.82% at
+98.69 mW, 0.36% at 33.41 mW and 0.08% at 2.16 mW, as on the ECO database.
+Its final DEF has MD5 ``bc16088f8f78260e6918ab7fe67f6d97``; no MD5 of the
+closing build's DEF was kept, so the two were compared through the figures
+only.
+
+Root gate enable with the chains removed in a session of their own (trial)
+--------------------------------------------------------------------------
+
+The trial of section Root gate enable from pixel_wake through the flow kept
+the global-route stage's rebuffer chains, since removing them had crashed the
+global router, and its route did not come clean.
+This trial tests whether those chains made its route: the global-route stage
+is split in two, a first stage (``10_grs``) that routes and repairs setup and
+saves, and the ``10_grt`` stage that removes the chains in a new session,
+before any global route is loaded, and then routes again and repairs hold and
+antennas as before; only the removal after the antenna repair's setup repair
+is left out.
+RTL and specification are ``runs/trial_root_wake.patch``'s; the flow is that
+of ``ec5ec5b`` with this split; 8 threads, at nice 10, with nothing else
+running.
+
+============================== ============================ ============================
+Stage, slow corner, ``func``   closing flow (``ec5ec5b``)   trial
+============================== ============================ ============================
+global route, after setup      not reported                 -0.054 ns, 7 endpoints
+repair, routed again
+chains removed                 (in the same session)        0 at the tree, 13 at global
+                                                            route, no crash
+global route, final            -0.201 ns, 8 endpoints       -0.027 ns, 7 endpoints
+                                                            (normalizer, lanes)
+detailed route, 8 passes       21,322 to 14 violations      101 violations
+further call of 8 passes       29 to 14                     184 (kept, as before)
+detailed route setup           -1.639 ns, 88 endpoints      -0.405 ns, 4 endpoints
+ECO stage route, 8 passes      697 to 0                     72
+ECO further call               not needed                   137 (kept, as before)
+ECO stage, setup on its route  -0.660 ns, 2 endpoints       +0.064 ns, no endpoint fails
+ECO stage, hold fast / slow    met                          +0.046 / +0.065 ns
+ECO stage, slew or capacitance 0                            2
+antenna stage                  two rounds, 68 to 0 nets     stopped, see below
+============================== ============================ ============================
+
+The violations lie where those of the first trial lay: of the 101 after the
+detailed route's eight passes, 91 are shorts, on Metal4 (50), TopMetal1 (37)
+and Metal5 (10), and 77 fall in x = 2,100 to 2,300 um over the south inner
+macro row (y = 300 to 600 um) and the north inner row (y = 1,000 to
+1,300 um), 16 more at x = 1,300 to 1,400 um over the same rows.
+On its own extraction of that route the ECO stage reports setup met with
++0.064 ns (the lanes the worst group at +0.085 ns, the normalizer +0.586 ns),
+hold met at both corners and 2 slew or capacitance misses: the enable's RTL
+meets timing through the whole flow, and only its route is not clean.
+So the rebuffer chains are not what made the trial's route: with 13 chains
+removed and the global route's timing better than before, the crossings of
+the inner macro rows at the column gaps still did not come clean, and the
+enable's RTL stays out of the design.
+The cause of the crowding at those gaps on this netlist, against the closing
+netlist's route that came clean, was not found.
+
+The antenna stage then stopped the run (``make`` error 2 at 16:00 UTC).
+It starts from a count of 0 instead of the ECO stage's own count, so it ran
+a round on the route with 137 violations, against its comment that a round
+runs only on a clean route; the repair put 2 jumpers on 2 of the 66 nets
+over the ratio, and the router then stopped with DRT-1010 (non-orthogonal
+wires on ``prdata[9]`` and ``out_pixel[3]``).
+On the closing flow the ECO route is clean, so the stage's start count is
+right there and no jumper was placed (84 diodes); both are weaknesses of the
+stage, left as they are in this commit: the stage does not read the ECO
+stage's count, and a repair that places a jumper on a detailed route stops
+it.
+The trial has no final database and no sign-off.

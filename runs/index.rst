@@ -348,3 +348,23 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 0 router violations, 0 antenna nets (84 diodes), DRC clean, no electrical miss
      - 56.3% utilization
      - ``closure.rst``, ``signoff.csv``
+   * - ``make signoff`` from a clean checkout, alone on the machine
+     - ``7eb00d7`` (flow of ``ec5ec5b``)
+     - views, picture, own checks, sign-off with ``--record``, workload IR
+     - -0.661 sign-off
+     - -0.687
+     - met sign-off
+     - 0
+     - 0 router violations, 0 antenna nets (84 diodes), DRC clean, no electrical miss; figures equal to ``signoff.csv``
+     - 56.3% utilization
+     - ``release.rst``
+   * - root gate enable, chains removed in a session of their own (trial, not applied)
+     - ``runs/trial_root_wake.patch`` on ``7eb00d7``, global-route stage split in two
+     - antenna stage, stopped (DRT-1010 after a jumper on the unclean route)
+     - -0.027 at global route; -0.405 on the detailed route; +0.064 on the ECO route
+     - -0.114 at global route; -0.430 on the detailed route; 0.000 on the ECO route
+     - +0.046 fast, +0.065 slow on the ECO route
+     - 0
+     - 101 then 184 router violations on the detailed route, 72 then 137 after the ECO stage
+     - not recorded
+     - ``closure.rst``

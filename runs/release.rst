@@ -69,6 +69,17 @@ records), 8 threads                             IR picture and workload     slac
                                                                             shared the machine with a
                                                                             trial flow and the closing
                                                                             run of ``ec5ec5b``
+``make signoff SIGNOFF_FLAGS=--record``,        SIGNOFF OPEN, after         started 11:27, ended 13:33
+clean checkout of ``7eb00d7`` (the flow of      7,565 s (2 h 6 min), IR     UTC (22 December), alone on
+``ec5ec5b`` and its records), 8 threads         picture and workload runs   the machine; 28 passed, open:
+                                                included                    slack only; the 20 figures it
+                                                                            wrote to ``runs/signoff.csv``
+                                                                            equal the committed ones byte
+                                                                            for byte; ``drc`` 1,859 s;
+                                                                            final DEF MD5
+                                                                            ``bc16088f8f78260e6918ab7fe67f6d97``;
+                                                                            workload IR 0.82%, 0.36% and
+                                                                            0.08% (98.69, 33.41, 2.16 mW)
 ``signoff run ... -j 7 --record`` on the        SIGNOFF FAIL                failed: ``clocks``, only on
 closing build (``runs/signoff.csv``)                                        its pending row, which
                                                                             nothing failed under any more;

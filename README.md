@@ -29,9 +29,14 @@ routed design of the flow of commit `ec5ec5b`, whose antenna stage puts diodes
 on the ECO stage's clean route with every cell locked (`runs/closure.rst`,
 section The antenna stage in the chain; figures in `runs/signoff.csv`); "own
 checks" are `make -C verify all bad` on the same database.
-The three workloads' sign-off power and IR (`make workloads-ir`) ran on the
-clean-checkout build of `9eb93d9`, whose database is the closing one without
-the antenna stage's 84 diodes (`runs/release.rst`).
+A `make signoff` from a clean checkout of `7eb00d7` (the flow of `ec5ec5b`;
+later commits change only records, trial patches and the wording of the
+pending row), with `SIGNOFF_FLAGS=--record`, rebuilt the design on
+8 threads and wrote the same 20 figures to `runs/signoff.csv`, byte for byte,
+with the same verdict (`runs/release.rst`); the table's figures are those of
+both runs.
+The three workloads' sign-off power and IR (`make workloads-ir`) are from that
+clean-checkout run, on the closing database with its 84 diodes.
 The block is flat, so sign-off's timing is its flat timing.
 
 | Target | Limit | Result | Run |
@@ -55,7 +60,7 @@ The block is flat, so sign-off's timing is its flat timing.
 | antennas | none | none (68 nets, worst 459.0 of 200, before the antenna stage) | closing run `antenna` |
 | DRC | no marker | clean (8 markers at the router's violations before the ECO stage's route, on the flow of `28a51f4`); density not checked by sign-off | closing run `drc` |
 | LVS | clean | clean (4 shorts before the ECO stage's route) | closing run `lvs` |
-| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; workloads on the ECO route: 0.82% (9.88 mV) at full rate, 0.36% quarter rate, 0.08% idle (1.03% scaled to 1.25 times, 1.0 database) | closing run `ir`; `make ir-picture workloads-ir` on the clean-checkout build of `9eb93d9`, and earlier builds (`runs/ir_workload.png`) |
+| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; workloads on the closing database: 0.82% (9.88 mV) at full rate, 0.36% quarter rate, 0.08% idle (1.03% scaled to 1.25 times, 1.0 database) | closing run `ir`; `make ir-picture workloads-ir` in the clean-checkout run of `7eb00d7`, and earlier builds (`runs/ir_workload.png`) |
 | power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks, closing run `power` |
 | flops behind clock gates | at least 90% | 98.4% | own checks, routed netlist |
 | idle cell power | at most 15% of full load | 3.0% | own checks, routed netlist, extracted parasitics |
@@ -105,13 +110,19 @@ Open, with its figure and the attempts made in `signoff/pending`:
   removal had crashed the router), but its route did not come clean: 38
   router violations over the inner macro rows were left after the ECO stage's
   passes. It is not applied (`runs/trial_root_wake.patch`, `runs/closure.rst`).
+  A second run of that RTL, with the chains removed in a session of their
+  own before the global route was loaded again, met timing through the ECO
+  stage (+0.064 ns on its extraction, hold met), but its route left 137
+  violations at the same crossings of the inner macro rows, so the chains were
+  not the cause; the antenna stage then stopped on that unclean route
+  (`runs/closure.rst`, Root gate enable with the chains removed in a session
+  of their own; `runs/trial_chains_session.patch`).
 
-A `make signoff` from a clean checkout of `9eb93d9` (the flow of `e79ae4b`)
-took 20,214 s (5 h 37 min, beside the closing run's stage, own checks and sign-off) with the IR picture and the three workload runs, and ended SIGNOFF OPEN (open: slack, antenna; `record` passed; workload IR 0.82%, 0.36% and 0.08%).
-Its final DEF is identical to that of the build that the previous closing run
-came from, and its ECO database is the one the antenna stage of the closing
-run started from.
-No `make signoff` from a clean checkout has run on `ec5ec5b` (see Use).
+A `make signoff` from a clean checkout of `7eb00d7` (the flow of `ec5ec5b`)
+took 2 h 6 min (7,565 s) alone on 8 threads, with the views, the own checks,
+the IR picture and the three workload runs, and ended SIGNOFF OPEN with only
+`slack` open (28 passed); its record of figures is the closing run's, and its
+workload IR is 0.82%, 0.36% and 0.08%.
 
 ## Use
 
@@ -135,28 +146,19 @@ full `signoff run signoff/nishio_bnr.toml`, and then, only when sign-off ends
 PASS or OPEN, the IR drop picture and sign-off's power and IR run for each of
 the three workloads (`make ir-picture workloads-ir`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run.
-On 8 threads, a `make signoff` from a clean checkout of commit `9eb93d9` (the
-flow of `e79ae4b` with its pending list and record) took
-5 h 37 min (20,214 s) beside other runs, with the IR picture and the three
-workload runs, and ended SIGNOFF OPEN (open: slack, antenna; `record`
-passed); its final DEF was identical to that of the closing build of
-`e79ae4b`.
-One from a clean checkout of commit `5e1db89` (the
-ECO flow of `c8ae798` with its matching pending list and record) took
-4 h 43 min (16,993 s) with the IR picture and the three workload runs,
-and ended SIGNOFF OPEN (open: slack, electrical, antenna; `record` passed);
-its final DEF was identical to that of the build that `runs/signoff.csv` of
-`c8ae798` came from. It shared the machine with the closing run's flow and
-sign-off.
-One on commit `b8d6ef6` (the flow of `28a51f4` with its pending list and
-record) took 3 h 53 min and ended SIGNOFF OPEN, and an earlier one on
-`28a51f4` took 3 h 27 min and ended SIGNOFF FAIL on that commit's stale
-pending list and record (`runs/release.rst`).
-The flow of commit `ec5ec5b` (the closing run) has not had a clean-checkout
-run: its antenna stage ran on the ECO database of the clean-checkout build of
-`9eb93d9`, whose stages up to the ECO stage are the same, and a copy of that
-build folder ran the final stage onward at `ec5ec5b` on 8 threads, then the
-own checks and sign-off (`runs/closure.rst`, The antenna stage in the chain).
+On 8 threads, alone on the machine, a `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of commit `7eb00d7` (the flow of `ec5ec5b` with its
+pending list) took 2 h 6 min (7,565 s), with the IR picture and the three
+workload runs, and ended SIGNOFF OPEN (28 passed; open: slack); the 20 figures
+it wrote to `runs/signoff.csv` are the committed ones, byte for byte, and its
+final DEF has MD5 `bc16088f8f78260e6918ab7fe67f6d97`.
+Sign-off's `drc` took 1,859 s of it.
+Earlier clean-checkout runs shared the machine with other runs and took
+longer: `9eb93d9` (flow of `e79ae4b`) 5 h 37 min, SIGNOFF OPEN (slack,
+antenna; `record` passed); `5e1db89` (flow of `c8ae798`) 4 h 43 min, SIGNOFF
+OPEN (slack, electrical, antenna; `record` passed); `b8d6ef6` (flow of
+`28a51f4`) 3 h 53 min, SIGNOFF OPEN; and `28a51f4` 3 h 27 min, SIGNOFF FAIL on
+that commit's stale pending list and record (`runs/release.rst`).
 
 Other targets: `make bench`, `make place`, `make check`, `make early`,
 `make sources` (sign-off's feed points from the grid), and `make -C flow
@@ -170,6 +172,11 @@ two further calls of eight while the count falls, so a route that does not
 come clean still reaches sign-off, which counts what is left.
 A further call that raises the count leaves its own route in the database,
 not the better one before it.
+The antenna stage starts from a count of 0, not from the ECO stage's own
+count, so on an ECO route that is not clean it still runs a round; and a
+repair that places a jumper on the detailed route stops the router
+(DRT-1010). Neither happens on the closing flow, whose ECO route is clean and
+whose repair placed diodes only (`runs/closure.rst`).
 The ECO stage follows the detailed route, the antenna stage follows the ECO
 stage, and the final stage takes the antenna stage's database.
 
