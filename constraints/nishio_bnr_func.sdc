@@ -81,7 +81,7 @@ foreach clock {clk_pix pclk tck} {
   set_false_path -hold -from $other_clocks -to $first_stages
 }
 
-set held_into_pixel [get_cells {u_control.u_shadow.set_*_reg u_control.u_table_bridge.tbl_*_reg}]
+set held_into_pixel [get_cells {u_control.u_shadow.next_*_reg u_control.u_table_bridge.tbl_*_reg}]
 # Settings and table words cross into clk_pix as held data, stable from before the synchronized request that
 # qualifies them until after their use, so they are bounded like a synchronizer input.
 set held_data_pins [get_pins -of_objects $held_into_pixel -filter "name == D"]

@@ -73,7 +73,7 @@ set_max_delay 8.4 -ignore_clock_latency -to $first_stages
 # no hold check into a synchronizer, whose input moves with no phase to its clock, a reset assertion included
 set_false_path -hold -to $first_stages
 
-set held_into_pixel [get_cells {u_control.u_shadow.set_*_reg u_control.u_table_bridge.tbl_*_reg}]
+set held_into_pixel [get_cells {u_control.u_shadow.next_*_reg u_control.u_table_bridge.tbl_*_reg}]
 # Settings and table words cross into clk_pix as held data at the registers' data inputs, stable from before the
 # synchronized request that qualifies them until after their use, so they are bounded like a synchronizer input.
 # Their scan inputs and scan enables shift on clk_pix and stay timed.

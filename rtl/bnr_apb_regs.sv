@@ -94,24 +94,26 @@ module bnr_apb_regs #(
     .rst_sync_n (pixel_released)
   );
 
-  // the reset synchronizer asserts asynchronously, so it is synchronized again before use as data
+  // Copies of pixel-domain state are not cleared by presetn, so that the first read after an apb reset shows the
+  // pixel domain and a new handshake waits for the real acknowledge. The reset synchronizer asserts
+  // asynchronously, so it is synchronized again before use as data.
   bnr_sync u_pixel_reset (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (!pixel_released),
     .q     (pixel_reset)
   );
 
   bnr_sync u_update_ack_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (update_ack),
     .q     (update_ack_seen)
   );
 
   bnr_sync u_table_ack_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (table_ack),
     .q     (table_ack_seen)
   );
@@ -120,7 +122,7 @@ module bnr_apb_regs #(
     .WIDTH (4)
   ) u_status_sync (
     .clk   (pclk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     ({line_error, mbist_busy, settings_valid, pixel_idle}),
     .q     ({line_error_seen, busy_seen, valid_seen, idle_seen})
   );

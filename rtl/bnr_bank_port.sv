@@ -108,10 +108,9 @@ module bnr_bank_port #(
   // memory test comparator
   assign mismatch = bist_expect ? ~(&word) : (|word);
 
-  always_ff @(posedge bank_clk or negedge rst_n) begin
-    if (!rst_n)
-      fail <= 1'b0;
-    else if (bist_clear)
+  // kept through a pixel reset, because the TAP may still show the synchronized DONE of the finished test
+  always_ff @(posedge bank_clk) begin
+    if (bist_clear)
       fail <= 1'b0;
     else if (bist_check & mismatch)
       fail <= 1'b1;

@@ -27,6 +27,8 @@ module bnr_control #(
   output logic [15:0]      set_center_weight,
   output logic [8:0]       set_strength,
   output logic [83:0]      set_thresholds,
+  output logic [11:0]      next_width,
+  output logic [11:0]      next_height,
   output logic             settings_valid,
   output logic             update_pending,
   input  logic             frame_start,
@@ -79,6 +81,7 @@ module bnr_control #(
   logic        pixel_idle;
 
   logic        mbist_run;
+  logic        mbist_rise;
   logic        mbist_done;
 
   logic        shadow_root;
@@ -159,6 +162,8 @@ module bnr_control #(
     .set_center_weight (set_center_weight),
     .set_strength      (set_strength),
     .set_thresholds    (set_thresholds),
+    .next_width        (next_width),
+    .next_height       (next_height),
     .settings_valid    (settings_valid),
     .update_pending    (update_pending),
     .root_request      (shadow_root)
@@ -198,6 +203,7 @@ module bnr_control #(
     .rst_n        (rst_n),
     .settled      (settled),
     .run          (mbist_run),
+    .rise         (mbist_rise),
     .filter_idle  (filter_idle),
     .table_active (table_active),
     .bist_active  (bist_active),
@@ -225,6 +231,7 @@ module bnr_control #(
     .tdi        (tdi),
     .tdo        (tdo),
     .mbist_run  (mbist_run),
+    .mbist_rise (mbist_rise),
     .mbist_busy (mbist_busy),
     .mbist_done (mbist_done),
     .macro_fail (macro_fail)

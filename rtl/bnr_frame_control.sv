@@ -6,6 +6,8 @@ module bnr_frame_control (
   input  logic        pixel_eol,
   input  logic [11:0] set_width,
   input  logic [11:0] set_height,
+  input  logic [11:0] next_width,
+  input  logic [11:0] next_height,
   input  logic        settings_valid,
   input  logic        update_pending,
   input  logic        mbist_busy,
@@ -31,23 +33,31 @@ module bnr_frame_control (
   output logic        root_request
 );
 
-  logic       active;
-  logic       running;
-  logic [1:0] flush_count;
-  logic       eol_mismatch;
+  logic        active;
+  logic        running;
+  logic [1:0]  flush_count;
+  logic        eol_mismatch;
+  logic        copy;
+  logic [11:0] width;
+  logic [11:0] height;
 
   // frame start
   assign frame_start = pixel_valid && pixel_sof && filter_idle && !mbist_busy &&
                        (settings_valid || update_pending);
   assign running = active || frame_start;
 
+  // the frame-start cycle already runs on the settings that its copy takes
+  assign copy   = frame_start && update_pending;
+  assign width  = copy ? next_width : set_width;
+  assign height = copy ? next_height : set_height;
+
   // stream position in the input register
   assign flush_column = flush_count != 2'd0;
   assign end_column   = flush_count == 2'd2;
-  assign flush_row    = row >= set_height;
-  assign last_row     = row == set_height + 12'd1;
-  assign last_column  = !flush_column && column == set_width - 12'd1;
-  assign fetch_ahead  = {1'b0, column} + 13'd7 <= {1'b0, set_width};
+  assign flush_row    = row >= height;
+  assign last_row     = row == height + 12'd1;
+  assign last_column  = !flush_column && column == width - 12'd1;
+  assign fetch_ahead  = {1'b0, column} + 13'd7 <= {1'b0, width};
   assign take_pixel   = running && pixel_valid && !flush_row && !flush_column;
   assign position     = running && (pixel_valid || flush_row || flush_column);
 

@@ -69,10 +69,9 @@ module bnr_line_buffer (
   end
 
   // bist comparator
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= 1'b0;
-    end else if (bist_clear) begin
+  // kept through a pixel reset, because the TAP may still show the synchronized DONE of the finished test
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
       fail <= 1'b0;
     end else if (bist_check && (bist_expect ? !(&word) : |word)) begin
       fail <= 1'b1;

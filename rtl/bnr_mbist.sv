@@ -4,6 +4,7 @@ module bnr_mbist (
   input  logic       rst_n,
   input  logic       settled,
   input  logic       run,
+  input  logic       rise,
   input  logic       filter_idle,
   input  logic       table_active,
   output logic       bist_active,
@@ -33,6 +34,8 @@ module bnr_mbist (
 
   logic [3:0] state;
   logic       run_sync;
+  logic       rise_sync;
+  logic       release_hold;
   logic       start;
   logic       issue;
   logic       enable_next;
@@ -55,12 +58,21 @@ module bnr_mbist (
     .q     (run_sync)
   );
 
+  bnr_sync u_rise_sync (
+    .clk   (clk_pix),
+    .rst_n (rst_n),
+    .d     (rise),
+    .q     (rise_sync)
+  );
+
   assign start = state == WAIT && run_sync && filter_idle && !table_active;
   assign issue = run_sync && (state == GAP || state == MARCH);
 
-  // a test runs once for each rise of RUN, so RUN must be seen low again after a pixel reset. The settled term
-  // keeps the reset value of the synchronizer from passing for a low RUN.
-  assign root_request = (state == IDLE && run_sync) || (state == HOLD && !run_sync && settled) ||
+  // A test runs once for each rise of RUN, so after a pixel reset RUN must be seen low again, or the TAP must
+  // still hold a rise that no test has taken. The settled term keeps the reset value of the synchronizers from
+  // passing for a low RUN.
+  assign release_hold = settled && (!run_sync || rise_sync);
+  assign root_request = (state == IDLE && run_sync) || (state == HOLD && release_hold) ||
                         (state != IDLE && state != HOLD);
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -69,7 +81,7 @@ module bnr_mbist (
     end else begin
       case (state)
         HOLD: begin
-          if (!run_sync && settled) begin
+          if (release_hold) begin
             state <= IDLE;
           end
         end

@@ -8,6 +8,7 @@ module bnr_tap #(
   input  logic             tdi,
   output logic             tdo,
   output logic             mbist_run,
+  output logic             mbist_rise,
   input  logic             mbist_busy,
   input  logic             mbist_done,
   input  logic [LANES+3:0] macro_fail
@@ -58,11 +59,12 @@ module bnr_tap #(
     .rst_sync_n (rst_sync_n)
   );
 
+  // not cleared by trst_n, so that a capture after a TAP reset shows the pixel domain
   bnr_sync #(
     .WIDTH (2)
   ) u_status_sync (
     .clk   (tck),
-    .rst_n (rst_sync_n),
+    .rst_n (1'b1),
     .d     ({mbist_done, mbist_busy}),
     .q     ({done_seen, busy_seen})
   );
@@ -123,7 +125,8 @@ module bnr_tap #(
   end
 
   // data registers
-  // fail flags cross without a synchronizer because they are stable whenever the synchronized DONE is 1
+  // Fail flags cross without a synchronizer because they are stable whenever the synchronized DONE is 1. They
+  // are cleared only when a test starts, so a pixel reset leaves them valid for the DONE still on its way here.
   assign done = done_seen && mbist_run;
   assign status = {macro_fail & {(LANES + 4){done}}, done, busy_seen};
 
@@ -166,6 +169,20 @@ module bnr_tap #(
       mbist_run <= 1'b0;
     end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
       mbist_run <= data_shift[0];
+    end
+  end
+
+  // A rise of RUN is kept until the pixel domain shows BUSY, so that a rise made while that domain is in
+  // reset still starts a test, and a RUN left high through the reset does not.
+  always_ff @(posedge tck or negedge rst_sync_n) begin
+    if (!rst_sync_n) begin
+      mbist_rise <= 1'b0;
+    end else if (state == RESET) begin
+      mbist_rise <= 1'b0;
+    end else if (state == UPDATE_DR && instruction == MBIST_CTRL) begin
+      mbist_rise <= data_shift[0] && (mbist_rise || !mbist_run);
+    end else if (busy_seen) begin
+      mbist_rise <= 1'b0;
     end
   end
 

@@ -57,14 +57,14 @@ reason = "each reset asserts asynchronously and is released through a two-stage 
 # single-bit requests, acknowledges and status
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_apb_regs.update_request_reg", "u_control.u_shadow.update_ack_reg", "u_control.u_apb_regs.table_request_reg", "u_control.u_table_bridge.table_ack_reg", "u_control.u_tap.mbist_run_reg", "u_control.u_mbist.mbist_busy_reg", "u_control.u_mbist.mbist_done_reg", "u_control.u_table_bridge.pixel_idle_reg", "u_control.u_shadow.settings_valid_reg", "u_frontend.u_frame.line_error_reg"]
-reason = "level request and acknowledge of the update and table handshakes, the MBIST run level, and status bits read by software or the TAP"
+from = ["u_control.u_apb_regs.update_request_reg", "u_control.u_shadow.update_ack_reg", "u_control.u_apb_regs.table_request_reg", "u_control.u_table_bridge.table_ack_reg", "u_control.u_tap.mbist_run_reg", "u_control.u_tap.mbist_rise_reg", "u_control.u_mbist.mbist_busy_reg", "u_control.u_mbist.mbist_done_reg", "u_control.u_table_bridge.pixel_idle_reg", "u_control.u_shadow.settings_valid_reg", "u_frontend.u_frame.line_error_reg"]
+reason = "level request and acknowledge of the update and table handshakes, the MBIST run level and its pending rise, and status bits read by software or the TAP"
 
 # words held stable while a synchronized flag qualifies them
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_apb_regs.width[*]_reg", "u_control.u_apb_regs.height[*]_reg", "u_control.u_apb_regs.bayer[*]_reg", "u_control.u_apb_regs.center_weight[*]_reg", "u_control.u_apb_regs.strength[*]_reg", "u_control.u_apb_regs.thresholds[*]_reg"]
-reason = "settings cannot be written while CTRL.UPDATE is set, and the pixel domain copies them only with the synchronized flag"
+reason = "settings cannot be written while CTRL.UPDATE is set; the pixel domain stages them when the synchronized flag arrives and uses them only if the flag still stands three cycles later, as a presetn clears the settings and the flag together"
 
 [[crossing]]
 scheme = "qualified"
@@ -79,4 +79,4 @@ reason = "read data and the refusal are held from before the acknowledge until t
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.g_bank[*].u_bank.fail_reg", "u_frontend.u_store.g_buffer[*].u_buffer.fail_reg"]
-reason = "the fail flags hold still from the end of a test, and MBIST_STATUS is read after the synchronized DONE"
+reason = "the fail flags hold still from the end of a test until the next test starts, a pixel reset included, and MBIST_STATUS shows them only with the synchronized DONE"
