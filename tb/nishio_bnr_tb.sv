@@ -1219,10 +1219,19 @@ module nishio_bnr_tb;
       frame = new_frame(width, height, PIXELS_SCENE, 4094);
       frame.full_rate = 1'b1;
       pix_idle(8);
-      $display("FIGURE stream_start_ns %0d", longint'($realtime));
-      send_frame(frame, 1'b1, RATE_FULL, 8);
+
+      // The power window is four whole line periods of the sustained stream, from the blanking ahead of line 2 to
+      // the last pixel of line 5, so that the fill and flush lines of this short frame stay out of it.
+      fork
+        send_frame(frame, 1'b1, RATE_FULL, 8);
+        begin
+          wait (drive_row == 2);
+          $display("FIGURE stream_start_ns %0d", longint'($realtime));
+          wait (drive_done);
+          $display("FIGURE stream_end_ns %0d", longint'($realtime));
+        end
+      join
       wait_drained();
-      $display("FIGURE stream_end_ns %0d", longint'($realtime));
       wait_update_cleared();
       check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
       check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
