@@ -368,3 +368,13 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 101 then 184 router violations on the detailed route, 72 then 137 after the ECO stage
      - not recorded
      - ``closure.rst``
+   * - power window of the workload, macro power in it
+     - ``4b0d252``
+     - detailed placement; bench on the RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``power_window.rst``
