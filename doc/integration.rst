@@ -224,8 +224,13 @@ A defined start is reached with this order:
 with IDCODE selected.
 After a ``rst_pix_n`` alone, software sets CTRL.UPDATE again and reloads the
 tables and line buffers.
-``presetn`` must not be asserted within two ``clk_pix`` cycles of a frame start
-while an update is pending, since that frame's settings are then undefined.
+After a ``presetn`` alone, the APB registers hold their reset values and
+filtering goes on with the settings that the pixel domain holds.
+An update still pending when ``presetn`` is asserted is either taken whole by a
+frame start that comes before the pixel domain sees the flag drop, or dropped.
+No frame runs on the reset values or on a mix of old and new settings.
+Software cannot read which settings the pixel domain holds, so it writes them
+and sets CTRL.UPDATE again.
 
 
 Timing models and constraints
@@ -363,8 +368,8 @@ Table words are written through TABLE_ADDR, TABLE_WDATA0, TABLE_WDATA1 and
 TABLE_CMD while STATUS.IDLE reads 1, which is between the last output pixel of a
 frame and the next frame start; ``pready`` then rises once the macro access is
 done.
-An access at any other time, during MBIST or while either domain is in reset,
-ends with ``pslverr`` and has no effect.
+An access at any other time, during MBIST or while the pixel domain is in
+reset, ends with ``pslverr`` and has no effect.
 ID reads 0x4E42 in bits 31:16, the lane count (8) in bits 15:8 and revision 1.
 
 
@@ -396,6 +401,13 @@ A memory test runs March C- on all twelve macros at once on ``clk_pix``:
 #. Read the FAIL bits, which are valid while DONE is 1.
 #. Load MBIST_CTRL and shift in 0, which clears DONE and readies the next test.
 #. Reload the tables and, with the next frame, the line buffers.
+
+A test runs once for each rise of RUN, and the TAP keeps a rise until it sees
+BUSY.
+RUN written 1 while ``rst_pix_n`` is low therefore starts the test once the pixel
+domain is out of reset and the filter is idle.
+A RUN that stays 1 through a pixel reset after BUSY was seen starts no test, so
+RUN is written 0 and then 1 to request another.
 
 A test takes 10 x 512 access cycles of ``clk_pix``.
 On the closing netlist DONE read 1 over the TAP 5,387 ``clk_pix`` cycles after

@@ -2,7 +2,7 @@ Nishio-BNR interface
 ====================
 
 This is what the block shows at its ports and registers.
-The function behind it is given in the specification (``doc/specification.rst``).
+The function behind it is given in the specification.
 
 
 Ports
@@ -61,6 +61,8 @@ In short, for the testbench:
   accepts it; later pixels of that frame follow in raster order;
 * the pixel domain leaves reset two ``clk_pix`` edges after ``rst_pix_n`` rises,
   and a pixel sampled before then is discarded;
+* an ``in_sof`` sampled at the first seven ``clk_pix`` edges after ``rst_pix_n``
+  rises is discarded, and from the eighth a frame start takes a pending update;
 * output pixel ``(r, c)`` leaves ``LANES + 15`` edges after stream position
   ``(r + 2, c + 2)`` was sampled;
 * ``out_sof``, ``out_eol`` and ``out_pixel`` are 0 whenever ``out_valid`` is 0.
@@ -79,7 +81,8 @@ nothing; such a read returns 0.
 While ``presetn`` is low, ``pready`` and ``pslverr`` are 0.
 The slave leaves reset two ``pclk`` edges after ``presetn`` rises, through its
 reset synchronizer; a transfer that starts earlier is held with ``pready`` low
-until then.
+until then and completes at the second ``pclk`` edge after it (later for a
+TABLE_CMD write that is performed).
 
 ======= ================ ====== ========== ============ =================================================
 Offset  Name             Access Shadowed   Reset        Fields
@@ -103,7 +106,8 @@ Offset  Name             Access Shadowed   Reset        Fields
 0x040   TABLE_ADDR       RW     no         0            [8:0] WORD, [19:16] BANK
 0x044   TABLE_WDATA0     RW     no         0            table word bits 31:0 for a write
 0x048   TABLE_WDATA1     RW     no         0            table word bits 63:32 for a write
-0x04C   TABLE_CMD        W      no         --           write 1: write the word, 2: read it; reads 0
+0x04C   TABLE_CMD        W      no         --           [31:0] write 1: write the word, 2: read it;
+                                                        reads 0
 0x050   TABLE_RDATA0     RO     --         0            word bits 31:0 of the last completed read
 0x054   TABLE_RDATA1     RO     --         0            word bits 63:32 of the last completed read
 0x058   ID               RO     --         see fields   [31:16] 0x4E42, [15:8] LANES, [7:0] revision 1
@@ -112,7 +116,9 @@ Offset  Name             Access Shadowed   Reset        Fields
 Unused register bits read 0 and ignore writes.
 
 STATUS bits cross from ``clk_pix`` through two-stage synchronizers, so they lag
-the pixel domain by up to three ``pclk`` cycles:
+the pixel domain by up to three ``pclk`` cycles.
+``presetn`` does not clear them, so the first read after the reset, also one
+held while ``presetn`` is low, shows the pixel domain within that lag.
 
 ============== =============================================================================
 Bit            Meaning
@@ -120,7 +126,8 @@ Bit            Meaning
 IDLE           the filter is idle and a table access would be performed
 SETTINGS_VALID the pixel domain holds settings from a flagged copy since its last reset
 MBIST_BUSY     MBIST is waiting for idle or running
-PIXEL_RESET    the pixel domain is in reset, as seen in ``pclk``
+PIXEL_RESET    ``rst_pix_n`` through ``pclk`` synchronizers; at the rated clocks it reads 0
+               only after the pixel domain has left reset
 LINE_ERROR     an ``in_eol`` of the current or last frame disagreed with WIDTH; cleared at
                the next accepted frame start
 ============== =============================================================================
@@ -132,44 +139,71 @@ A BANK at or above ``LANES`` ends with ``pslverr`` at once.
 Where requests meet
 -------------------
 
-================================================= ==============================================================
-Requests that meet                                Outcome
-================================================= ==============================================================
-table access while a frame, its flush or its      ``pslverr``, no effect
-output is in progress
-table access and a frame start in one cycle       the access is performed; the frame starts; the table is not
-                                                  read by the frame before its third line
-table access while MBIST waits or runs, from the  ``pslverr``, no effect
-cycle before ``A_BIST_EN`` rises to the cycle
-after it falls
-table access while the pixel domain is in reset   ``pslverr``, no effect
-``rst_pix_n`` while a table access waits          ``pslverr`` once the ``pclk`` side has synchronized the reset;
-                                                  a macro access already started completes, the tables are
-                                                  undefined anyway
-``presetn`` while a table access waits            the transfer is abandoned with the bus; the ``clk_pix`` side
-                                                  drops its half synchronously after its synchronizer, and a
-                                                  started macro access completes with no acknowledge; the first
-                                                  access after the reset sees no stale acknowledge
-table write while CTRL.UPDATE is 1                performed (tables are not shadowed)
-shadowed register write while CTRL.UPDATE is 1    ``pslverr``, no effect
-CTRL.UPDATE set and a frame start in one cycle    the copy happens at the first accepted frame start after the
-                                                  synchronized flag is seen; the order within the
-                                                  synchronizer's two cycles is free
-MBIST request while a frame is in progress        the test waits until the filter is idle
-frame start while MBIST waits or runs             refused; the frame is discarded
-frame start while the previous frame drains       refused; the frame is discarded
-pixel without an accepted frame                   discarded, no line-store access, no output
-``rst_pix_n`` during MBIST                        the test ends; ``A_BIST_MEN`` clears at once, ``A_BIST_EN``
-                                                  one edge later; MBIST_STATUS.DONE stays 0
-``trst_n`` or run bit cleared during MBIST        the test aborts through the ``A_BIST_EN`` sequence;
-                                                  DONE stays 0
-``rst_pix_n`` while an update is pending          the flag stays set; the copy happens at the first frame
-                                                  start after the release
-table access in the first four ``pclk`` cycles    ``pslverr``, no effect, while the ``pclk`` side still sees the
-after ``rst_pix_n`` rises                         pixel domain in reset through its synchronizers
-table access racing a ``rst_pix_n`` assertion     the outcome follows whichever the ``pclk`` side sees first: the
-                                                  acknowledge (performed, no error) or the reset (``pslverr``)
-================================================= ==============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - table access while a frame, its flush or its output is in progress
+     - ``pslverr``, no effect
+   * - table access and a frame start in one cycle
+     - the access is performed; the frame starts; the table is not read by the
+       frame before its third line
+   * - table access while MBIST waits or runs, from the cycle before
+       ``A_BIST_EN`` rises to the cycle after it falls
+     - ``pslverr``, no effect
+   * - table access while the pixel domain is in reset
+     - ``pslverr``, no effect
+   * - ``rst_pix_n`` while a table access waits
+     - ``pslverr`` once the ``pclk`` side has synchronized the reset; a macro
+       access already started completes, the tables are undefined anyway
+   * - ``presetn`` while a table access waits
+     - the transfer is abandoned with the bus; the ``clk_pix`` side drops its
+       half synchronously after its synchronizer, and a started macro access
+       completes with no acknowledge; the first access after the reset sees no
+       stale acknowledge
+   * - table write while CTRL.UPDATE is 1
+     - performed (tables are not shadowed)
+   * - shadowed register write while CTRL.UPDATE is 1
+     - ``pslverr``, no effect
+   * - CTRL.UPDATE set and a frame start in one cycle
+     - the update is pending from the fourth ``clk_pix`` edge after the
+       synchronized flag is seen, and the first accepted frame start whose
+       ``in_sof`` is sampled at that edge or later takes the copy. An earlier
+       frame start runs on the shadow settings already held. The edge at which
+       the flag is seen is free within the synchronizer's two cycles.
+   * - ``presetn`` while CTRL.UPDATE is 1
+     - the settings and the flag return to their reset values at once. A frame
+       start whose ``in_sof`` is sampled at the first ``clk_pix`` edge after the
+       assertion takes an update pending at that edge, with the settings written
+       before the reset in full. At the second edge either outcome is possible.
+       From the third the update is dropped and frames run on the shadow
+       settings already held. The shadow registers never take the reset values
+       or a mix of old and new ones.
+   * - MBIST request while a frame is in progress
+     - the test waits until the filter is idle
+   * - frame start while MBIST waits or runs
+     - refused; the frame is discarded
+   * - frame start while the previous frame drains
+     - refused; the frame is discarded
+   * - pixel without an accepted frame
+     - discarded, no line-store access, no output
+   * - ``rst_pix_n`` during MBIST
+     - the test ends; ``A_BIST_MEN`` clears at once, ``A_BIST_EN`` one edge
+       later; MBIST_STATUS.DONE stays 0
+   * - ``trst_n`` or run bit cleared during MBIST
+     - the test aborts through the ``A_BIST_EN`` sequence; DONE stays 0
+   * - ``rst_pix_n`` while an update is pending
+     - the flag stays set, and a frame start after the release takes the update
+       as given under Pixel interface
+   * - table access whose setup phase is sampled at the first to fourth ``pclk``
+       edge after ``rst_pix_n`` rises
+     - ``pslverr``, no effect, while the ``pclk`` side still sees the pixel
+       domain in reset through its synchronizers
+   * - table access racing a ``rst_pix_n`` assertion
+     - the outcome follows whichever the ``pclk`` side sees first: the
+       acknowledge (performed, no error) or the reset (``pslverr``)
 
 
 TAP
@@ -199,10 +233,23 @@ MBIST_CTRL takes its value at Update-DR; Capture-DR loads its current value.
 MBIST_STATUS is read only and captures at Capture-DR.
 Macro ``m`` is table bank ``m`` for ``m < LANES`` and line buffer ``m - LANES``
 otherwise.
-DONE is set when a test finishes and cleared when RUN is written 0 or a new test
-starts; FAIL flags are cleared when a test starts and are valid while DONE is 1.
-A test runs once for each rise of RUN: after a test ends or is aborted, RUN must
-be written 0 and then 1 to start another.
+DONE is set when a test finishes and cleared when RUN is written 0 or cleared by
+Test-Logic-Reset, by ``rst_pix_n``, or when a new test starts.
+FAIL flags are cleared only when a test starts and are valid while DONE is 1.
+``rst_pix_n`` leaves them unchanged, so they stay valid while the TAP still
+shows DONE after a pixel reset.
+BUSY and DONE reach the TAP through two-stage ``tck`` synchronizers, which
+``trst_n`` does not clear, so they lag the pixel domain by up to three ``tck``
+cycles.
+
+A test runs once for each rise of RUN, and the TAP keeps a rise until it sees
+BUSY.
+After a test ends or is aborted, RUN must be written 0 and then 1 to start
+another.
+A rise made while the pixel domain is in reset starts a test once that domain is
+out of reset and the filter is idle.
+A RUN that stays 1 through a pixel reset after the TAP has seen BUSY starts no
+test.
 
 ``tdo`` shows, after each rising edge of ``tck`` in Shift-IR or Shift-DR, bit 0
 of the register being shifted, and 0 in other states.

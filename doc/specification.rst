@@ -14,8 +14,7 @@ neighbour position, with the spatial weight of that position folded in.
 The result is blended with the unfiltered centre by a programmed strength.
 
 The block is one flat level, ``nishio_bnr``, in IHP SG13G2.
-Its ports and registers are given in the interface description
-(``doc/interface.rst``).
+Its ports and registers are given in the interface description.
 
 
 Parameters
@@ -109,11 +108,14 @@ Settings and the update rule
 WIDTH, HEIGHT, BAYER, CENTER_WEIGHT, STRENGTH and THRESHOLD1 to THRESHOLD7 are
 shadowed.
 Software writes them in the ``pclk`` domain and then sets CTRL.UPDATE.
-At the next accepted ``in_sof`` with the synchronized update flag set, the pixel
-domain copies all of them into its shadow registers and acknowledges, and the
-flag clears.
-This is the only copy rule: without the flag the frame runs on the shadow
-values it already has.
+The pixel domain stages all of them at the first ``clk_pix`` edge after its
+synchronizer shows the flag, and holds them as a pending update if the flag
+still stands three cycles later.
+The first accepted frame start whose ``in_sof`` is sampled at the fourth
+``clk_pix`` edge after the synchronized flag is seen, or later, copies the
+staged settings into the shadow registers and acknowledges, and the flag clears.
+This is the only copy rule: a frame that starts without a pending update, also
+one that starts before that edge, runs on the shadow values already held.
 While the flag is set, writes to shadowed registers end with ``pslverr`` and
 change nothing, so a copy never mixes old and new values.
 
@@ -247,19 +249,18 @@ For the last two columns and rows, edge 0 is that of the flush position.
 On top of ``N`` sits the two-line window delay, since a window needs the line two
 below its centre.
 
-=========================================== ================
-Pipeline step                               Cycles
-=========================================== ================
-input register at the west pins             1
-window former                               1
-taps 1 to LANES - 1 after tap 0             LANES - 1
-tap: address, bank select, macro read,      6
-lane select, interpolate, accumulate
-finished-lane select                        1
-normalizer                                  5
-mid-block retiming and east output register 2
-total                                       LANES + 15
-=========================================== ================
+============================================================================ ==========
+Pipeline step                                                                Cycles
+============================================================================ ==========
+input register at the west pins                                              1
+window former                                                                1
+taps 1 to LANES - 1 after tap 0                                              LANES - 1
+tap: address, bank select, macro read, lane select, interpolate, accumulate  6
+finished-lane select                                                         1
+normalizer                                                                   5
+mid-block retiming and east output register                                  2
+total                                                                        LANES + 15
+============================================================================ ==========
 
 
 Data path
@@ -335,13 +336,14 @@ A reset of one domain alone has these effects:
 ``rst_pix_n``
    Clears the pixel pipeline, the frame state, the MBIST controller and the
    shadow registers, which become invalid.
+   The MBIST fail flags keep their values.
    ``out_*`` are 0 from the assertion.
    The macro enables ``A_MEN`` and ``A_BIST_MEN`` clear at once and ``A_BIST_EN``
    at the next clock edge, and no macro is accessed until one full cycle after
    ``A_BIST_EN`` is low.
    Line buffers and tables are undefined afterwards and must be reloaded.
    Input is discarded until an ``in_sof`` that starts a frame after the release,
-   which needs a new CTRL.UPDATE.
+   which needs a pending update.
    The APB side sees the reset through its own synchronizer: a table access
    waiting at that moment ends with ``pslverr``, and table accesses are refused
    until the pixel domain is out of reset.
@@ -349,17 +351,24 @@ A reset of one domain alone has these effects:
 ``presetn``
    Returns the APB registers, CTRL.UPDATE and the ``pclk`` half of the table
    handshake to reset values, and holds ``pready`` low.
+   The ``pclk`` copies of pixel-domain state (STATUS and both acknowledges) are
+   not cleared, so STATUS keeps showing the pixel domain.
    The pixel domain sees the reset through its own synchronizer and clears its
    half of the handshake synchronously; a macro access already started there
    completes, and its acknowledge is dropped.
    Filtering goes on with the shadow settings it holds.
-   The settings taken by a frame that starts within two ``clk_pix`` cycles of a
-   ``presetn`` assertion while an update is pending are undefined, so software
-   must not reset the APB side in that window.
+   An update pending at the assertion can still be taken by a frame start that
+   the pixel domain accepts before it sees the flag drop, and then with the
+   settings written before the reset in full.
+   Otherwise the update is dropped and frames run on the shadow settings already
+   held.
+   The shadow registers never take the APB reset values or a mix of old and new
+   settings.
 
 ``trst_n``
    Puts the TAP in Test-Logic-Reset with IDCODE selected and clears the MBIST
    run request, which aborts a running test (see below).
+   MBIST_STATUS.BUSY keeps showing the pixel domain through the reset.
 
 No foreign reset is used asynchronously: each crosses into the other domains
 through a synchronizer and acts there as a synchronous clear.
@@ -394,8 +403,8 @@ handshake into ``clk_pix``.
 An access is performed only while the filter is idle, from the cycle after the
 last output pixel of a frame to the cycle in which the next frame starts.
 STATUS.IDLE shows that window.
-An access at any other time, while MBIST runs or waits, while either domain is
-in reset, or to a bank at or above ``LANES`` ends with ``pslverr`` and has no
+An access at any other time, while MBIST runs or waits, while the pixel domain
+is in reset, or to a bank at or above ``LANES`` ends with ``pslverr`` and has no
 effect.
 Otherwise ``pready`` rises once the access is done.
 
@@ -415,6 +424,9 @@ a March C- algorithm on ``clk_pix`` through every macro's own BIST port
 with all-zero and all-one words, in ``10 x 512`` access cycles.
 Each macro's read data is compared with the expected word beside its read
 register, and a sticky fail flag is kept for each macro.
+The fail flags are cleared when a test starts and by nothing else, so
+``rst_pix_n`` leaves the result of the last test readable while the TAP still
+shows DONE.
 
 ``A_BIST_EN`` rises one cycle after the last functional access and one cycle
 before the first BIST access, and falls one cycle after the last BIST access.
