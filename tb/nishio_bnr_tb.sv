@@ -86,6 +86,15 @@ module nishio_bnr_tb;
     int        reset_at_pixel = -1;
     longint    start_edge;
     int        reset_hold = 0;
+    bit        race = 1'b0;
+    bit        has_other = 1'b0;
+    settings_t other_settings = '0;
+    int        other_expected[];
+    bit        first_holds = 1'b1;
+    bit        other_holds = 1'b1;
+    bit        may_refuse = 1'b0;
+    bit        refused = 1'b0;
+    int        seen = 0;
   endclass
 
   logic        clk_pix = 1'b0;
@@ -235,6 +244,7 @@ module nishio_bnr_tb;
 
   // apb master, one process that serves apb_transfer
   bit        apb_requested = 1'b0;
+  bit        apb_request_hold = 1'b0;
   bit        apb_request_write;
   int        apb_request_address;
   bit [31:0] apb_request_data;
@@ -309,6 +319,23 @@ module nishio_bnr_tb;
       expect_edge_q.delete();
     endfunction
 
+    // a frame that may run on either of two settings must match one of them in every pixel
+    function automatic void check_either(frame_record frame, int index, int r, int c, longint launch_edge);
+      bit edges;
+      bit first;
+      bit other;
+
+      edges = out_sof === (index == 0) && out_eol === (c == frame.width - 1);
+      first = edges && out_pixel === frame.expected[index][11:0];
+      other = edges && out_pixel === frame.other_expected[index][11:0];
+      if ((frame.first_holds || frame.other_holds) && !(frame.first_holds && first) && !(frame.other_holds && other))
+        fail($sformatf("frame %0d pixel (%0d, %0d): got %0d sof %0b eol %0b, expected %0d on its old settings or %0d on the new ones, the same for the whole frame (edge %0d)",
+                       frame.id, r, c, out_pixel, out_sof, out_eol, frame.expected[index],
+                       frame.other_expected[index], launch_edge));
+      frame.first_holds &= first;
+      frame.other_holds &= other;
+    endfunction
+
     function automatic void check_pixel_outputs(longint launch_edge);
       frame_record frame;
       int          index;
@@ -330,8 +357,11 @@ module nishio_bnr_tb;
         r = index / frame.width;
         c = index % frame.width;
         latency = int'(launch_edge - completion);
+        frame.seen++;
         if (!frame.ready) begin
           fail($sformatf("no expected values for frame %0d", frame.id));
+        end else if (frame.has_other) begin
+          check_either(frame, index, r, c, launch_edge);
         end else begin
           expected = frame.expected[index];
           if (out_pixel !== expected[11:0] || out_sof !== (index == 0) || out_eol !== (c == frame.width - 1))
@@ -360,6 +390,16 @@ module nishio_bnr_tb;
       end
 
       while (expect_edge_q.size() > 0 && launch_edge > expect_edge_q[0] + latency_expected + LATE_SLACK) begin
+        frame = expect_frame_q[0];
+        if (frame.may_refuse && frame.seen == 0) begin
+          frame.refused = 1'b1;
+          while (expect_frame_q.size() > 0 && expect_frame_q[0] == frame) begin
+            expect_frame_q.pop_front();
+            expect_index_q.pop_front();
+            expect_edge_q.pop_front();
+          end
+          continue;
+        end
         frame = expect_frame_q.pop_front();
         index = expect_index_q.pop_front();
         completion = expect_edge_q.pop_front();
@@ -505,20 +545,26 @@ module nishio_bnr_tb;
                        frame.id, missing % 512, missing / 512));
     endfunction
 
+    function automatic void set_model(settings_t settings);
+      model.width = int'(settings.width);
+      model.height = int'(settings.height);
+      model.bayer = int'(settings.bayer);
+      model.center_weight = int'(settings.center_weight);
+      model.strength = int'(settings.strength);
+      for (int i = 0; i < threshold_count; i++)
+        model.threshold[i] = int'(settings.threshold[i]);
+      model.table_word = table_mirror;
+    endfunction
+
+    // STRENGTH 0 passes the centre through, so such a frame needs no tables
     function automatic void compute_expected(frame_record frame);
       int frame_pixels[$];
       int r;
       int c;
 
-      model.width = int'(frame.settings.width);
-      model.height = int'(frame.settings.height);
-      model.bayer = int'(frame.settings.bayer);
-      model.center_weight = int'(frame.settings.center_weight);
-      model.strength = int'(frame.settings.strength);
-      for (int i = 0; i < threshold_count; i++)
-        model.threshold[i] = int'(frame.settings.threshold[i]);
-      model.table_word = table_mirror;
-      check_tables_cover(frame);
+      set_model(frame.settings);
+      if (frame.settings.strength != 0)
+        check_tables_cover(frame);
       frame_pixels = frame.pixels;
       frame.expected = new[frame.width * frame.height];
       for (int i = 0; i < frame.width * frame.height; i++) begin
@@ -526,10 +572,23 @@ module nishio_bnr_tb;
         c = i % frame.width;
         frame.expected[i] = model.filter(frame_pixels, r, c);
       end
+      if (frame.has_other) begin
+        set_model(frame.other_settings);
+        if (frame.other_settings.strength != 0)
+          check_tables_cover(frame);
+        frame.other_expected = new[frame.width * frame.height];
+        for (int i = 0; i < frame.width * frame.height; i++) begin
+          r = i / frame.width;
+          c = i % frame.width;
+          frame.other_expected[i] = model.filter(frame_pixels, r, c);
+        end
+      end
       frame.ready = 1'b1;
     endfunction
 
     function automatic void start_accepted_frame(frame_record frame);
+      if (frame.race)
+        return;
       if (update_flag == 1) begin
         shadow = registers;
         shadow_valid = 1'b1;
@@ -2436,7 +2495,7 @@ module nishio_bnr_tb;
       apb_result_data = '0;
       forever begin
         #(PCLK_PERIOD_NS - APB_DRIVE_NS - 0.5);
-        if (!presetn) begin
+        if (!presetn && !apb_request_hold) begin
           apb_result_aborted = 1'b1;
           break;
         end
