@@ -1476,6 +1476,80 @@ module nishio_bnr_tb;
       check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
     endtask
 
+    // Lines of the given width with in_eol, the first pixel with in_sof, until STATUS.IDLE reads 1 again. The
+    // settings are unsupported, so the outputs are not checked until the block is idle.
+    task automatic send_until_idle(input int width, input int first_pixel, input int limit);
+      bit [31:0] status;
+      longint    sample_edge;
+      longint    sof_edge;
+      bit        stop;
+      int        lines;
+      int        reads;
+
+      wait_drained();
+      pixel_checks_on = 1'b0;
+      stop = 1'b0;
+      sof_edge = 0;
+      lines = 0;
+      fork
+        begin
+          while (!stop && lines < limit) begin
+            for (int c = 0; c < width; c++) begin
+              pix_cycle(1'b1, lines == 0 && c == 0, c == width - 1,
+                        lines == 0 && c == 0 ? first_pixel : random_range(0, 4094), sample_edge);
+              if (lines == 0 && c == 0) begin
+                sof_edge = sample_edge;
+                shadow = registers;
+                shadow_valid = 1'b1;
+                update_flag = 2;
+              end
+            end
+            pix_idle(8);
+            lines++;
+          end
+          stop = 1'b1;
+        end
+        begin
+          wait (sof_edge != 0);
+          while (pix_edge < sof_edge)
+            @(posedge clk_pix);
+          repeat (4)
+            @(posedge pclk);
+          reads = 0;
+          read_status(status);
+          while (!status[STATUS_IDLE] && !stop) begin
+            read_status(status);
+            reads++;
+          end
+          if (!status[STATUS_IDLE])
+            read_status(status);
+          stop = 1'b1;
+        end
+      join
+      $display("%s: %0d x %0d frame: idle after %0d lines", test_name, width, registers.height, lines);
+      if (!status[STATUS_IDLE])
+        fail($sformatf("STATUS.IDLE still 0 after %0d lines of %0d pixels", lines, width));
+      pix_idle(40);
+      pixel_checks_on = 1'b1;
+    endtask
+
+    // the frame after one on unsupported settings runs wholly on its own, with STRENGTH 0 passing the centre
+    task automatic frame_after_unsupported(input int width, input int height, input int limit);
+      frame_record frame;
+      settings_t   settings;
+
+      frame = new_frame(16, 6, PIXELS_RANDOM, 4094);
+      settings = make_settings(width, height, 2, 'h0200, 256, 1'b1);
+      configure(settings);
+      send_until_idle(width, 12'(frame.pixels[0] ^ 'hA5A), limit);
+      settings = make_settings(16, 6, 1, 'h0300, 0, 1'b1);
+      configure(settings);
+      run_frame(frame, 1'b1);
+      wait_drained();
+      check_status_bit(STATUS_LINE_ERROR, 1'b0, "LINE_ERROR");
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+    endtask
+
     // windows on all four edges, every Bayer phase, smallest and odd widths
     task automatic test_border();
       settings_t settings;
@@ -1495,6 +1569,9 @@ module nishio_bnr_tb;
       settings = make_settings(10, 4, 3, 'h0100, 256, 1'b1);
       configure(settings);
       run_frame(new_frame(10, 4, PIXELS_RANDOM, 4094), 1'b1, RATE_RANDOM);
+
+      // after a frame of HEIGHT 0
+      frame_after_unsupported(8, 0, 64);
     endtask
 
     task automatic send_after_gap(frame_record frame, input int gap);
@@ -1550,6 +1627,9 @@ module nishio_bnr_tb;
       run_frame(new_frame(12, 4, PIXELS_RANDOM, 4094), 1'b1, RATE_FULL, 8);
       wait_drained();
       check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+
+      // after a frame of WIDTH 1, which ends once STATUS.IDLE reads 1
+      frame_after_unsupported(1, 2, 4200);
     endtask
 
     task automatic prepare_table_write(int bank, int word, bit [63:0] data);
