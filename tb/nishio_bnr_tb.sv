@@ -1654,6 +1654,10 @@ module nishio_bnr_tb;
 
     // rst_pix_n alone: mid-frame, during a table access, during MBIST, with an update pending
     task automatic test_pixel_reset();
+      real         race_offsets[$] = '{20.0, 15.0, 11.0, 7.5, 4.0, 1.5, 0.0, -4.0, -12.0};
+      int          outcome;
+      int          refused;
+      int          copied;
       frame_record frame;
       settings_t   settings;
       bit          performed;
@@ -1781,6 +1785,24 @@ module nishio_bnr_tb;
       wait_drained();
       wait_update_cleared();
       check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
+
+      // a settings copy racing presetn after a pixel reset, with no valid settings to fall back on
+      settings = make_settings(16, 4, 2, 'h0240, 0, 1'b1);
+      refused = 0;
+      copied = 0;
+      foreach (race_offsets[i]) begin
+        assert_pixel_reset(4);
+        pix_idle(4);
+        poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+        copy_meets_apb_reset(race_offsets[i], settings, 1'b0, outcome);
+        if (outcome == 1)
+          copied++;
+        if (outcome == 2)
+          refused++;
+      end
+      if (refused == 0 || copied == 0)
+        fail($sformatf("copy racing presetn after rst_pix_n: %0d frames refused and %0d took the new settings, expected both outcomes",
+                       refused, copied));
     endtask
 
     task automatic release_apb_reset(int cycles);
@@ -1789,6 +1811,153 @@ module nishio_bnr_tb;
       #0.5;
       apb_reset_level = 1'b1;
       apb_ready_at = $realtime;
+    endtask
+
+    // A STATUS read in the first access after presetn: one held from inside the reset, then one with its setup
+    // phase at each of the first four pclk edges after presetn rises.
+    task automatic status_after_apb_reset(input bit [31:0] expected);
+      bit [31:0] data;
+      bit        error;
+      int        waits;
+      bit        aborted;
+
+      for (int lead = -1; lead < 4; lead++) begin
+        @(posedge pclk);
+        #0.5;
+        apb_reset_level = 1'b0;
+        apb_side_reset();
+        fork
+          if (lead < 0) begin
+            apb_request_hold = 1'b1;
+            apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, aborted);
+            apb_request_hold = 1'b0;
+          end
+          release_apb_reset(3);
+        join
+        if (lead >= 0) begin
+          repeat (lead)
+            @(posedge pclk);
+          if (lead > 0) begin
+            #(APB_DRIVE_NS);
+            apb_ready_at = $realtime;
+          end
+          apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, aborted);
+        end
+        if (aborted || error || data !== expected) begin
+          fail($sformatf("STATUS read %s presetn: 0x%02h (aborted %0b, pslverr %0b), expected 0x%02h",
+                         lead < 0 ? "held through" : $sformatf("with its setup at pclk edge %0d after", lead + 1),
+                         data, aborted, error, expected));
+          break;
+        end
+        reg_check(ADDR_STATUS, expected);
+      end
+    endtask
+
+    // New settings wait for the next frame start, and presetn is asserted offset_ns before the edge that samples
+    // its in_sof. With valid settings held the frame runs wholly on them or wholly on the new ones; without, it
+    // runs on the new ones or is refused. Outcome 0 kept, 1 copied, 2 refused, -1 broken.
+    task automatic copy_meets_apb_reset(input real offset_ns, input settings_t next, input bit valid,
+                                        output int outcome);
+      frame_record frame;
+      settings_t   held;
+      bit [31:0]   status;
+      string       when;
+      string       result;
+      longint      sof_edge;
+      longint      first_due;
+      int          lead;
+      bit          silent;
+
+      lead = 6;
+      held = shadow;
+      when = offset_ns < 0.0 ? $sformatf("%0.1f ns after", -offset_ns) : $sformatf("%0.1f ns before", offset_ns);
+      configure(next);
+      repeat (30)
+        @(posedge pclk);
+      frame = new_frame(int'(next.width), int'(next.height), PIXELS_RANDOM, 4000);
+      frame.race = 1'b1;
+      if (valid) begin
+        frame.settings = held;
+        frame.other_settings = next;
+        frame.has_other = 1'b1;
+      end else begin
+        frame.settings = next;
+        frame.may_refuse = 1'b1;
+      end
+      wait_cycles_from_end(2 * frame.width + 40);
+      @(posedge clk_pix);
+      sof_edge = pix_edge + lead + 2;
+      first_due = sof_edge + 2 * (frame.width + 8) + 2 + latency_expected + LATE_SLACK + 1;
+      silent = 1'b0;
+      #(PIX_POST_NS);
+      fork
+        send_frame(frame, 1'b1, RATE_FULL, 8, lead);
+        begin
+          #(real'(lead + 2) * pix_period_ns - PIX_POST_NS - offset_ns);
+          apb_reset_level = 1'b0;
+          apb_side_reset();
+          release_apb_reset(3);
+        end
+
+        // a frame with no output at all leaves the block in a frame of other settings, reported once
+        begin
+          while (pix_edge < first_due)
+            @(posedge clk_pix);
+          if (frame.seen == 0 && !frame.may_refuse) begin
+            silent = 1'b1;
+            drop_expected();
+          end
+        end
+      join
+      if (frame.start_edge != sof_edge)
+        fail($sformatf("bench: in_sof sampled at edge %0d, not %0d", frame.start_edge, sof_edge));
+      if (silent) begin
+        fail($sformatf("frame %0d with presetn %s its in_sof: no output where pixel (0, 0) was due", frame.id, when));
+        outcome = -1;
+        assert_pixel_reset(4);
+        poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+        if (valid) begin
+          configure(held);
+          load_tables(8'h01, WORDS_FLAT);
+          run_frame(new_frame(int'(held.width), int'(held.height), PIXELS_RANDOM, 4000), 1'b1);
+          wait_drained();
+        end
+        return;
+      end
+      wait_drained();
+
+      if (frame.refused) begin
+        outcome = 2;
+      end else if (valid && frame.first_holds && !frame.other_holds) begin
+        outcome = 0;
+      end else if (!valid || frame.other_holds && !frame.first_holds) begin
+        outcome = 1;
+        shadow = next;
+        shadow_valid = 1'b1;
+      end else begin
+        if (frame.first_holds)
+          fail($sformatf("bench: frame %0d gives the same pixels on both settings", frame.id));
+        outcome = -1;
+        return;
+      end
+      if (outcome == 0)
+        result = "ran on the old settings";
+      else if (outcome == 1)
+        result = "ran on the new settings";
+      else
+        result = "was refused";
+      $display("%s: presetn %s in_sof: frame %0d %s", test_name, when, frame.id, result);
+      reg_check(ADDR_CTRL, 32'h0);
+      read_status(status);
+      if (status[STATUS_SETTINGS_VALID] !== (outcome != 2) || status[STATUS_IDLE] !== 1'b1)
+        fail($sformatf("frame %0d with presetn %s its in_sof %s, but STATUS reads 0x%02h", frame.id, when, result,
+                       status));
+
+      // and so does the frame after it
+      run_frame(new_frame(frame.width, frame.height, PIXELS_RANDOM, 4000), outcome != 2);
+      wait_drained();
+      pix_idle(2 * frame.width + 40);
+      check_status_bit(STATUS_SETTINGS_VALID, outcome != 2, "SETTINGS_VALID");
     endtask
 
     // presetn alone: mid-traffic and during a waiting table access
@@ -1803,6 +1972,14 @@ module nishio_bnr_tb;
       bit          aborted;
       real         delay;
       real         cut_delays[$] = '{1.0, 13.0, 29.0, 35.0, 41.0, 47.0, 53.0, 61.0};
+      real         race_offsets[$] = '{20.0, 16.4, 15.0, 13.6, 12.2, 10.8, 9.4, 8.0, 6.6, 5.2, 3.8, 2.4, 1.0, 0.0,
+                                       -1.0, -4.0, -12.0};
+      settings_t   first;
+      settings_t   second;
+      int          outcome;
+      int          kept;
+      int          copied;
+      bit          previous;
 
       defaults = reset_settings();
       settings = make_settings(32, 6, 1, 'h0300, 200, 1'b1);
@@ -1887,6 +2064,65 @@ module nishio_bnr_tb;
       end
       run_frame(new_frame(32, 6, PIXELS_EXTREME, 4094), 1'b1);
       wait_drained();
+
+      // STATUS in the first read after presetn, idle with valid settings
+      reg_check(ADDR_STATUS, 32'h03);
+      status_after_apb_reset(32'h03);
+
+      // with LINE_ERROR set
+      frame = new_frame(32, 6, PIXELS_RANDOM, 4094);
+      frame.extra_eol_row = 2;
+      run_frame(frame, 1'b1);
+      wait_drained();
+      reg_check(ADDR_STATUS, 32'h13);
+      status_after_apb_reset(32'h13);
+
+      // a settings copy racing presetn, swept across the two clk_pix cycles before the frame start
+      first = make_settings(16, 4, 0, 'h0400, 256, 1'b1);
+      second = make_settings(16, 4, 3, 'h0155, 96, 1'b1);
+      second.threshold = {12'd4050, 12'd4095, 12'd4010, 12'd4060, 12'd4090, 12'd4020, 12'd4030};
+      configure(first);
+      run_frame(new_frame(16, 4, PIXELS_RANDOM, 4000), 1'b1);
+      wait_drained();
+      kept = 0;
+      copied = 0;
+      foreach (race_offsets[i]) begin
+        copy_meets_apb_reset(race_offsets[i], shadow == first ? second : first, 1'b1, outcome);
+        if (outcome == 0)
+          kept++;
+        if (outcome == 1)
+          copied++;
+      end
+      if (kept == 0 || copied == 0)
+        fail($sformatf("copy racing presetn: %0d frames kept the old settings and %0d took the new, expected both outcomes",
+                       kept, copied));
+
+      // during a memory test, with LINE_ERROR set again
+      frame = new_frame(16, 4, PIXELS_RANDOM, 4000);
+      frame.missing_eol_row = 1;
+      run_frame(frame, 1'b1);
+      wait_drained();
+      mbist_write_run(1'b1, previous);
+      mbist_active = 1'b1;
+      invalidate_tables();
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b1, "MBIST_BUSY", 10);
+      reg_check(ADDR_STATUS, 32'h16);
+      status_after_apb_reset(32'h16);
+      mbist_wait(1'b0, 1'b1, 80, "MBIST across presetn");
+      mbist_active = 1'b0;
+      mbist_write_run(1'b0, previous);
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+
+      // with rst_pix_n held low, so PIXEL_RESET must read 1 at once
+      assert_pixel_reset(0);
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b1, "PIXEL_RESET");
+      reg_check(ADDR_STATUS, 32'h08);
+      status_after_apb_reset(32'h08);
+      @(negedge clk_pix);
+      #1.0;
+      pix_reset_level = 1'b1;
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
     endtask
 
     // register map, table load and read-back, and every refusal of a table access
