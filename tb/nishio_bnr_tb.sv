@@ -2426,8 +2426,59 @@ module nishio_bnr_tb;
       scan_table_access();
     endtask
 
+    // rst_pix_n asserted lead_ns before the tck edge that ends Capture-DR of MBIST_STATUS, after a finished test
+    // on good memories
+    task automatic capture_meets_pixel_reset(input real lead_ns);
+      bit [63:0] captured;
+      bit        busy;
+      bit        done;
+      bit [15:0] fails;
+
+      if (tap_instruction != IR_MBIST_STATUS)
+        tap_load_ir(IR_MBIST_STATUS);
+      fork
+        tap_shift_dr(lanes + 6, 64'h0, captured);
+        begin
+          wait (tap_state == TAP_SELECT_DR);
+          #(2.0 * TCK_PERIOD_NS - lead_ns);
+          assert_pixel_reset(40);
+        end
+      join
+      busy = captured[0];
+      done = captured[1];
+      fails = 16'(captured >> 2);
+      $display("%s: MBIST_STATUS captured %0.1f ns after rst_pix_n: BUSY %0b DONE %0b FAIL 0x%03h", test_name, lead_ns,
+               busy, done, fails);
+      if (busy || done && fails != 0)
+        fail($sformatf("MBIST_STATUS captured %0.1f ns after rst_pix_n: BUSY %0b DONE %0b FAIL 0x%03h, expected DONE 0 or the finished test's flags",
+                       lead_ns, busy, done, fails));
+    endtask
+
+    // RUN still 1 from a finished test: the pixel reset must not start another, so a frame is accepted
+    task automatic no_second_test();
+      settings_t settings;
+      bit        busy;
+      bit        done;
+      bit [15:0] fails;
+
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      for (int i = 0; i < 6; i++) begin
+        mbist_read_status(busy, done, fails);
+        if (busy) begin
+          fail("MBIST_STATUS.BUSY 1 after a pixel reset with RUN left at 1 from a finished test");
+          break;
+        end
+      end
+      check_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      settings = make_settings(16, 4, 1, 'h0200, 0, 1'b1);
+      configure(settings);
+      run_frame(new_frame(16, 4, PIXELS_RANDOM, 4094), 1'b1);
+      wait_drained();
+    endtask
+
     // tap instructions and MBIST
     task automatic test_mbist();
+      real       capture_leads[$] = '{20.0, 70.0};
       settings_t settings;
       bit [63:0] captured;
       bit [3:0]  instruction;
@@ -2635,6 +2686,33 @@ module nishio_bnr_tb;
       mbist_wait(1'b0, 1'b0, 4, "MBIST request withdrawn");
       run_frame(new_frame(64, 8, PIXELS_RANDOM, 4094), 1'b1);
       wait_drained();
+
+      // RUN raised while the pixel domain is in reset: the test runs once the domain is out of reset and idle
+      assert_pixel_reset(0);
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b1, "PIXEL_RESET");
+      mbist_write_run(1'b1, previous);
+      tap_idle(4);
+      @(negedge clk_pix);
+      #1.0;
+      pix_reset_level = 1'b1;
+      mbist_active = 1'b1;
+      mbist_wait(1'b0, 1'b1, 80, "MBIST requested during a pixel reset");
+      mbist_active = 1'b0;
+
+      // captures racing a pixel reset after the test, each followed by a check that RUN left at 1 starts nothing
+      foreach (capture_leads[i]) begin
+        if (i > 0) begin
+          mbist_write_run(1'b0, previous);
+          mbist_write_run(1'b1, previous);
+          mbist_active = 1'b1;
+          mbist_wait(1'b0, 1'b1, 80, "MBIST before a pixel reset");
+          mbist_active = 1'b0;
+        end
+        capture_meets_pixel_reset(capture_leads[i]);
+        no_second_test();
+      end
+      mbist_write_run(1'b0, previous);
+      mbist_wait(1'b0, 1'b0, 4, "MBIST after RUN cleared");
     endtask
   endclass
 
