@@ -35,9 +35,9 @@ WORKLOAD_full := +valid_every=1
 WORKLOAD_quarter := +valid_every=4
 WORKLOAD_idle := +valid_every=0
 
-.PHONY: all bad scan reset gating mbist utilization power macro-enable chains
+.PHONY: all bad scan reset gating mbist mbist-reset utilization power macro-enable chains
 .PHONY: scan-bad reset-bad gating-bad mbist-bad utilization-bad power-bad macro-enable-bad chains-bad
-all: scan reset gating mbist utilization power macro-enable chains
+all: scan reset gating mbist mbist-reset utilization power macro-enable chains
 bad: scan-bad reset-bad gating-bad mbist-bad utilization-bad power-bad macro-enable-bad chains-bad
 
 $(NETLIST): $(DATABASE) $(DATABASE_ID) $(HERE)/netlist.tcl
@@ -111,6 +111,10 @@ gating: $(NETLIST)
 
 mbist: $(NETLIST) $(MODELS)
 	$(call mbist_check,$(NETLIST),$(RUN),$(SRAM))
+
+# line buffer 2 with a stuck bit, whose flag every capture racing rst_pix_n must show while DONE reads 1
+mbist-reset: $(NETLIST) $(MODELS)
+	$(call mbist_check,$(NETLIST),$(RUN)/stuck_bit,$(CASES)/sram_stuck_bit.v $(SRAM_CORE),'+stuck_macro=g_buffer[2]' +fail_flags=400 +reset_window)
 
 utilization:
 	$(call utilization_check,$(DATABASE),$(RUN))

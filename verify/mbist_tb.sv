@@ -134,11 +134,55 @@ module mbist_tb;
     return name;
   endfunction
 
+  // After a finished test, MBIST_STATUS is captured with rst_pix_n asserted lead_ns before the tck edge that ends
+  // Capture-DR. It must read DONE 0, or DONE 1 with the test's own flags, so a failed memory never reads as passed.
+  task automatic capture_after_pixel_reset(input real lead_ns, input logic [MACROS-1:0] expected, inout int misses);
+    logic [31:0] status;
+    logic [31:0] ignored;
+    int polls;
+
+    load_instruction(MBIST_CTRL);
+    shift_data(1, 32'd0, ignored);
+    shift_data(1, 32'd1, ignored);
+    load_instruction(MBIST_STATUS);
+    status = '0;
+    for (polls = 0; polls < 200 && !status[1]; polls++) begin
+      repeat (20) move(1'b0);
+      shift_data(STATUS_BITS, 32'd0, status);
+    end
+    if (!status[1] || status[2 +: MACROS] != expected) begin
+      $display("test before the capture at %0.1f ns: DONE %0b, fail flags 0x%03h", lead_ns, status[1], status[2 +: MACROS]);
+      misses++;
+    end
+
+    // this starts on a rising edge of tck: Select-DR at the next one, Capture-DR at the one after, and the capture
+    // at the third
+    fork
+      shift_data(STATUS_BITS, 32'd0, status);
+      begin
+        #(150.0 - lead_ns);
+        rst_pix_n = 1'b0;
+      end
+    join
+    $display("MBIST_STATUS captured %0.1f ns after rst_pix_n: BUSY %0b DONE %0b, fail flags 0x%03h", lead_ns, status[0],
+             status[1], status[2 +: MACROS]);
+    if (status[0] || status[1] && status[2 +: MACROS] != expected) begin
+      $display("a capture %0.1f ns after rst_pix_n reads BUSY %0b DONE %0b with fail flags 0x%03h, the test gave 0x%03h",
+               lead_ns, status[0], status[1], status[2 +: MACROS], expected);
+      misses++;
+    end
+    @(negedge clk_pix);
+    rst_pix_n = 1'b1;
+    load_instruction(MBIST_CTRL);
+    shift_data(1, 32'd0, ignored);
+  endtask
+
   initial begin
     logic [31:0] status;
     logic [31:0] ignored;
     logic [31:0] idcode;
     logic [MACROS-1:0] fail;
+    logic [MACROS-1:0] expected_fail;
     logic busy_seen;
     int start;
     int polls;
@@ -231,7 +275,14 @@ module mbist_tb;
     for (int m = 0; m < MACROS; m++)
       if (fail[m]) $display("FAIL flag of %s is set", macro_name(m));
     $display("FIGURE mbist_fail_flags 0x%03h", fail);
-    if (fail != '0) misses++;
+    if (!$value$plusargs("fail_flags=%h", expected_fail)) expected_fail = '0;
+    if (fail != expected_fail) misses++;
+
+    // the A_BIST_EN watches above judge the first test alone
+    if ($test$plusargs("reset_window")) begin
+      capture_after_pixel_reset(20.0, expected_fail, misses);
+      capture_after_pixel_reset(70.0, expected_fail, misses);
+    end
     if (misses == 0) $display("PASS");
     else $display("FAIL");
     $finish(0);
