@@ -86,6 +86,15 @@ module nishio_bnr_tb;
     int        reset_at_pixel = -1;
     longint    start_edge;
     int        reset_hold = 0;
+    bit        race = 1'b0;
+    bit        has_other = 1'b0;
+    settings_t other_settings = '0;
+    int        other_expected[];
+    bit        first_holds = 1'b1;
+    bit        other_holds = 1'b1;
+    bit        may_refuse = 1'b0;
+    bit        refused = 1'b0;
+    int        seen = 0;
   endclass
 
   logic        clk_pix = 1'b0;
@@ -235,6 +244,7 @@ module nishio_bnr_tb;
 
   // apb master, one process that serves apb_transfer
   bit        apb_requested = 1'b0;
+  bit        apb_request_hold = 1'b0;
   bit        apb_request_write;
   int        apb_request_address;
   bit [31:0] apb_request_data;
@@ -309,6 +319,23 @@ module nishio_bnr_tb;
       expect_edge_q.delete();
     endfunction
 
+    // a frame that may run on either of two settings must match one of them in every pixel
+    function automatic void check_either(frame_record frame, int index, int r, int c, longint launch_edge);
+      bit edges;
+      bit first;
+      bit other;
+
+      edges = out_sof === (index == 0) && out_eol === (c == frame.width - 1);
+      first = edges && out_pixel === frame.expected[index][11:0];
+      other = edges && out_pixel === frame.other_expected[index][11:0];
+      if ((frame.first_holds || frame.other_holds) && !(frame.first_holds && first) && !(frame.other_holds && other))
+        fail($sformatf("frame %0d pixel (%0d, %0d): got %0d sof %0b eol %0b, expected %0d on its old settings or %0d on the new ones, the same for the whole frame (edge %0d)",
+                       frame.id, r, c, out_pixel, out_sof, out_eol, frame.expected[index],
+                       frame.other_expected[index], launch_edge));
+      frame.first_holds &= first;
+      frame.other_holds &= other;
+    endfunction
+
     function automatic void check_pixel_outputs(longint launch_edge);
       frame_record frame;
       int          index;
@@ -330,8 +357,11 @@ module nishio_bnr_tb;
         r = index / frame.width;
         c = index % frame.width;
         latency = int'(launch_edge - completion);
+        frame.seen++;
         if (!frame.ready) begin
           fail($sformatf("no expected values for frame %0d", frame.id));
+        end else if (frame.has_other) begin
+          check_either(frame, index, r, c, launch_edge);
         end else begin
           expected = frame.expected[index];
           if (out_pixel !== expected[11:0] || out_sof !== (index == 0) || out_eol !== (c == frame.width - 1))
@@ -360,6 +390,16 @@ module nishio_bnr_tb;
       end
 
       while (expect_edge_q.size() > 0 && launch_edge > expect_edge_q[0] + latency_expected + LATE_SLACK) begin
+        frame = expect_frame_q[0];
+        if (frame.may_refuse && frame.seen == 0) begin
+          frame.refused = 1'b1;
+          while (expect_frame_q.size() > 0 && expect_frame_q[0] == frame) begin
+            expect_frame_q.pop_front();
+            expect_index_q.pop_front();
+            expect_edge_q.pop_front();
+          end
+          continue;
+        end
         frame = expect_frame_q.pop_front();
         index = expect_index_q.pop_front();
         completion = expect_edge_q.pop_front();
@@ -505,20 +545,26 @@ module nishio_bnr_tb;
                        frame.id, missing % 512, missing / 512));
     endfunction
 
+    function automatic void set_model(settings_t settings);
+      model.width = int'(settings.width);
+      model.height = int'(settings.height);
+      model.bayer = int'(settings.bayer);
+      model.center_weight = int'(settings.center_weight);
+      model.strength = int'(settings.strength);
+      for (int i = 0; i < threshold_count; i++)
+        model.threshold[i] = int'(settings.threshold[i]);
+      model.table_word = table_mirror;
+    endfunction
+
+    // STRENGTH 0 passes the centre through, so such a frame needs no tables
     function automatic void compute_expected(frame_record frame);
       int frame_pixels[$];
       int r;
       int c;
 
-      model.width = int'(frame.settings.width);
-      model.height = int'(frame.settings.height);
-      model.bayer = int'(frame.settings.bayer);
-      model.center_weight = int'(frame.settings.center_weight);
-      model.strength = int'(frame.settings.strength);
-      for (int i = 0; i < threshold_count; i++)
-        model.threshold[i] = int'(frame.settings.threshold[i]);
-      model.table_word = table_mirror;
-      check_tables_cover(frame);
+      set_model(frame.settings);
+      if (frame.settings.strength != 0)
+        check_tables_cover(frame);
       frame_pixels = frame.pixels;
       frame.expected = new[frame.width * frame.height];
       for (int i = 0; i < frame.width * frame.height; i++) begin
@@ -526,10 +572,23 @@ module nishio_bnr_tb;
         c = i % frame.width;
         frame.expected[i] = model.filter(frame_pixels, r, c);
       end
+      if (frame.has_other) begin
+        set_model(frame.other_settings);
+        if (frame.other_settings.strength != 0)
+          check_tables_cover(frame);
+        frame.other_expected = new[frame.width * frame.height];
+        for (int i = 0; i < frame.width * frame.height; i++) begin
+          r = i / frame.width;
+          c = i % frame.width;
+          frame.other_expected[i] = model.filter(frame_pixels, r, c);
+        end
+      end
       frame.ready = 1'b1;
     endfunction
 
     function automatic void start_accepted_frame(frame_record frame);
+      if (frame.race)
+        return;
       if (update_flag == 1) begin
         shadow = registers;
         shadow_valid = 1'b1;
@@ -1426,6 +1485,80 @@ module nishio_bnr_tb;
       check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
     endtask
 
+    // Lines of the given width with in_eol, the first pixel with in_sof, until STATUS.IDLE reads 1 again. The
+    // settings are unsupported, so the outputs are not checked until the block is idle.
+    task automatic send_until_idle(input int width, input int first_pixel, input int limit);
+      bit [31:0] status;
+      longint    sample_edge;
+      longint    sof_edge;
+      bit        stop;
+      int        lines;
+      int        reads;
+
+      wait_drained();
+      pixel_checks_on = 1'b0;
+      stop = 1'b0;
+      sof_edge = 0;
+      lines = 0;
+      fork
+        begin
+          while (!stop && lines < limit) begin
+            for (int c = 0; c < width; c++) begin
+              pix_cycle(1'b1, lines == 0 && c == 0, c == width - 1,
+                        lines == 0 && c == 0 ? first_pixel : random_range(0, 4094), sample_edge);
+              if (lines == 0 && c == 0) begin
+                sof_edge = sample_edge;
+                shadow = registers;
+                shadow_valid = 1'b1;
+                update_flag = 2;
+              end
+            end
+            pix_idle(8);
+            lines++;
+          end
+          stop = 1'b1;
+        end
+        begin
+          wait (sof_edge != 0);
+          while (pix_edge < sof_edge)
+            @(posedge clk_pix);
+          repeat (4)
+            @(posedge pclk);
+          reads = 0;
+          read_status(status);
+          while (!status[STATUS_IDLE] && !stop) begin
+            read_status(status);
+            reads++;
+          end
+          if (!status[STATUS_IDLE])
+            read_status(status);
+          stop = 1'b1;
+        end
+      join
+      $display("%s: %0d x %0d frame: idle after %0d lines", test_name, width, registers.height, lines);
+      if (!status[STATUS_IDLE])
+        fail($sformatf("STATUS.IDLE still 0 after %0d lines of %0d pixels", lines, width));
+      pix_idle(40);
+      pixel_checks_on = 1'b1;
+    endtask
+
+    // the frame after one on unsupported settings runs wholly on its own, with STRENGTH 0 passing the centre
+    task automatic frame_after_unsupported(input int width, input int height, input int limit);
+      frame_record frame;
+      settings_t   settings;
+
+      frame = new_frame(16, 6, PIXELS_RANDOM, 4094);
+      settings = make_settings(width, height, 2, 'h0200, 256, 1'b1);
+      configure(settings);
+      send_until_idle(width, 12'(frame.pixels[0] ^ 'hA5A), limit);
+      settings = make_settings(16, 6, 1, 'h0300, 0, 1'b1);
+      configure(settings);
+      run_frame(frame, 1'b1);
+      wait_drained();
+      check_status_bit(STATUS_LINE_ERROR, 1'b0, "LINE_ERROR");
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+    endtask
+
     // windows on all four edges, every Bayer phase, smallest and odd widths
     task automatic test_border();
       settings_t settings;
@@ -1445,6 +1578,9 @@ module nishio_bnr_tb;
       settings = make_settings(10, 4, 3, 'h0100, 256, 1'b1);
       configure(settings);
       run_frame(new_frame(10, 4, PIXELS_RANDOM, 4094), 1'b1, RATE_RANDOM);
+
+      // after a frame of HEIGHT 0
+      frame_after_unsupported(8, 0, 64);
     endtask
 
     task automatic send_after_gap(frame_record frame, input int gap);
@@ -1500,6 +1636,9 @@ module nishio_bnr_tb;
       run_frame(new_frame(12, 4, PIXELS_RANDOM, 4094), 1'b1, RATE_FULL, 8);
       wait_drained();
       check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
+
+      // after a frame of WIDTH 1, which ends once STATUS.IDLE reads 1
+      frame_after_unsupported(1, 2, 4200);
     endtask
 
     task automatic prepare_table_write(int bank, int word, bit [63:0] data);
@@ -1524,6 +1663,10 @@ module nishio_bnr_tb;
 
     // rst_pix_n alone: mid-frame, during a table access, during MBIST, with an update pending
     task automatic test_pixel_reset();
+      real         race_offsets[$] = '{20.0, 15.0, 11.0, 7.5, 4.0, 1.5, 0.0, -4.0, -12.0};
+      int          outcome;
+      int          refused;
+      int          copied;
       frame_record frame;
       settings_t   settings;
       bit          performed;
@@ -1651,6 +1794,24 @@ module nishio_bnr_tb;
       wait_drained();
       wait_update_cleared();
       check_status_bit(STATUS_SETTINGS_VALID, 1'b1, "SETTINGS_VALID");
+
+      // a settings copy racing presetn after a pixel reset, with no valid settings to fall back on
+      settings = make_settings(16, 4, 2, 'h0240, 0, 1'b1);
+      refused = 0;
+      copied = 0;
+      foreach (race_offsets[i]) begin
+        assert_pixel_reset(4);
+        pix_idle(4);
+        poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+        copy_meets_apb_reset(race_offsets[i], settings, 1'b0, outcome);
+        if (outcome == 1)
+          copied++;
+        if (outcome == 2)
+          refused++;
+      end
+      if (refused == 0 || copied == 0)
+        fail($sformatf("copy racing presetn after rst_pix_n: %0d frames refused and %0d took the new settings, expected both outcomes",
+                       refused, copied));
     endtask
 
     task automatic release_apb_reset(int cycles);
@@ -1659,6 +1820,153 @@ module nishio_bnr_tb;
       #0.5;
       apb_reset_level = 1'b1;
       apb_ready_at = $realtime;
+    endtask
+
+    // A STATUS read in the first access after presetn: one held from inside the reset, then one with its setup
+    // phase at each of the first four pclk edges after presetn rises.
+    task automatic status_after_apb_reset(input bit [31:0] expected);
+      bit [31:0] data;
+      bit        error;
+      int        waits;
+      bit        aborted;
+
+      for (int lead = -1; lead < 4; lead++) begin
+        @(posedge pclk);
+        #0.5;
+        apb_reset_level = 1'b0;
+        apb_side_reset();
+        fork
+          if (lead < 0) begin
+            apb_request_hold = 1'b1;
+            apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, aborted);
+            apb_request_hold = 1'b0;
+          end
+          release_apb_reset(3);
+        join
+        if (lead >= 0) begin
+          repeat (lead)
+            @(posedge pclk);
+          if (lead > 0) begin
+            #(APB_DRIVE_NS);
+            apb_ready_at = $realtime;
+          end
+          apb_transfer(1'b0, ADDR_STATUS, 32'h0, data, error, waits, aborted);
+        end
+        if (aborted || error || data !== expected) begin
+          fail($sformatf("STATUS read %s presetn: 0x%02h (aborted %0b, pslverr %0b), expected 0x%02h",
+                         lead < 0 ? "held through" : $sformatf("with its setup at pclk edge %0d after", lead + 1),
+                         data, aborted, error, expected));
+          break;
+        end
+        reg_check(ADDR_STATUS, expected);
+      end
+    endtask
+
+    // New settings wait for the next frame start, and presetn is asserted offset_ns before the edge that samples
+    // its in_sof. With valid settings held the frame runs wholly on them or wholly on the new ones; without, it
+    // runs on the new ones or is refused. Outcome 0 kept, 1 copied, 2 refused, -1 broken.
+    task automatic copy_meets_apb_reset(input real offset_ns, input settings_t next, input bit valid,
+                                        output int outcome);
+      frame_record frame;
+      settings_t   held;
+      bit [31:0]   status;
+      string       when;
+      string       result;
+      longint      sof_edge;
+      longint      first_due;
+      int          lead;
+      bit          silent;
+
+      lead = 6;
+      held = shadow;
+      when = offset_ns < 0.0 ? $sformatf("%0.1f ns after", -offset_ns) : $sformatf("%0.1f ns before", offset_ns);
+      configure(next);
+      repeat (30)
+        @(posedge pclk);
+      frame = new_frame(int'(next.width), int'(next.height), PIXELS_RANDOM, 4000);
+      frame.race = 1'b1;
+      if (valid) begin
+        frame.settings = held;
+        frame.other_settings = next;
+        frame.has_other = 1'b1;
+      end else begin
+        frame.settings = next;
+        frame.may_refuse = 1'b1;
+      end
+      wait_cycles_from_end(2 * frame.width + 40);
+      @(posedge clk_pix);
+      sof_edge = pix_edge + lead + 2;
+      first_due = sof_edge + 2 * (frame.width + 8) + 2 + latency_expected + LATE_SLACK + 1;
+      silent = 1'b0;
+      #(PIX_POST_NS);
+      fork
+        send_frame(frame, 1'b1, RATE_FULL, 8, lead);
+        begin
+          #(real'(lead + 2) * pix_period_ns - PIX_POST_NS - offset_ns);
+          apb_reset_level = 1'b0;
+          apb_side_reset();
+          release_apb_reset(3);
+        end
+
+        // a frame with no output at all leaves the block in a frame of other settings, reported once
+        begin
+          while (pix_edge < first_due)
+            @(posedge clk_pix);
+          if (frame.seen == 0 && !frame.may_refuse) begin
+            silent = 1'b1;
+            drop_expected();
+          end
+        end
+      join
+      if (frame.start_edge != sof_edge)
+        fail($sformatf("bench: in_sof sampled at edge %0d, not %0d", frame.start_edge, sof_edge));
+      if (silent) begin
+        fail($sformatf("frame %0d with presetn %s its in_sof: no output where pixel (0, 0) was due", frame.id, when));
+        outcome = -1;
+        assert_pixel_reset(4);
+        poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+        if (valid) begin
+          configure(held);
+          load_tables(8'h01, WORDS_FLAT);
+          run_frame(new_frame(int'(held.width), int'(held.height), PIXELS_RANDOM, 4000), 1'b1);
+          wait_drained();
+        end
+        return;
+      end
+      wait_drained();
+
+      if (frame.refused) begin
+        outcome = 2;
+      end else if (valid && frame.first_holds && !frame.other_holds) begin
+        outcome = 0;
+      end else if (!valid || frame.other_holds && !frame.first_holds) begin
+        outcome = 1;
+        shadow = next;
+        shadow_valid = 1'b1;
+      end else begin
+        if (frame.first_holds)
+          fail($sformatf("bench: frame %0d gives the same pixels on both settings", frame.id));
+        outcome = -1;
+        return;
+      end
+      if (outcome == 0)
+        result = "ran on the old settings";
+      else if (outcome == 1)
+        result = "ran on the new settings";
+      else
+        result = "was refused";
+      $display("%s: presetn %s in_sof: frame %0d %s", test_name, when, frame.id, result);
+      reg_check(ADDR_CTRL, 32'h0);
+      read_status(status);
+      if (status[STATUS_SETTINGS_VALID] !== (outcome != 2) || status[STATUS_IDLE] !== 1'b1)
+        fail($sformatf("frame %0d with presetn %s its in_sof %s, but STATUS reads 0x%02h", frame.id, when, result,
+                       status));
+
+      // and so does the frame after it
+      run_frame(new_frame(frame.width, frame.height, PIXELS_RANDOM, 4000), outcome != 2);
+      wait_drained();
+      pix_idle(2 * frame.width + 40);
+      check_status_bit(STATUS_SETTINGS_VALID, outcome != 2, "SETTINGS_VALID");
     endtask
 
     // presetn alone: mid-traffic and during a waiting table access
@@ -1673,6 +1981,14 @@ module nishio_bnr_tb;
       bit          aborted;
       real         delay;
       real         cut_delays[$] = '{1.0, 13.0, 29.0, 35.0, 41.0, 47.0, 53.0, 61.0};
+      real         race_offsets[$] = '{20.0, 16.4, 15.0, 13.6, 12.2, 10.8, 9.4, 8.0, 6.6, 5.2, 3.8, 2.4, 1.0, 0.0,
+                                       -1.0, -4.0, -12.0};
+      settings_t   first;
+      settings_t   second;
+      int          outcome;
+      int          kept;
+      int          copied;
+      bit          previous;
 
       defaults = reset_settings();
       settings = make_settings(32, 6, 1, 'h0300, 200, 1'b1);
@@ -1757,6 +2073,65 @@ module nishio_bnr_tb;
       end
       run_frame(new_frame(32, 6, PIXELS_EXTREME, 4094), 1'b1);
       wait_drained();
+
+      // STATUS in the first read after presetn, idle with valid settings
+      reg_check(ADDR_STATUS, 32'h03);
+      status_after_apb_reset(32'h03);
+
+      // with LINE_ERROR set
+      frame = new_frame(32, 6, PIXELS_RANDOM, 4094);
+      frame.extra_eol_row = 2;
+      run_frame(frame, 1'b1);
+      wait_drained();
+      reg_check(ADDR_STATUS, 32'h13);
+      status_after_apb_reset(32'h13);
+
+      // a settings copy racing presetn, swept across the two clk_pix cycles before the frame start
+      first = make_settings(16, 4, 0, 'h0400, 256, 1'b1);
+      second = make_settings(16, 4, 3, 'h0155, 96, 1'b1);
+      second.threshold = {12'd4050, 12'd4095, 12'd4010, 12'd4060, 12'd4090, 12'd4020, 12'd4030};
+      configure(first);
+      run_frame(new_frame(16, 4, PIXELS_RANDOM, 4000), 1'b1);
+      wait_drained();
+      kept = 0;
+      copied = 0;
+      foreach (race_offsets[i]) begin
+        copy_meets_apb_reset(race_offsets[i], shadow == first ? second : first, 1'b1, outcome);
+        if (outcome == 0)
+          kept++;
+        if (outcome == 1)
+          copied++;
+      end
+      if (kept == 0 || copied == 0)
+        fail($sformatf("copy racing presetn: %0d frames kept the old settings and %0d took the new, expected both outcomes",
+                       kept, copied));
+
+      // during a memory test, with LINE_ERROR set again
+      frame = new_frame(16, 4, PIXELS_RANDOM, 4000);
+      frame.missing_eol_row = 1;
+      run_frame(frame, 1'b1);
+      wait_drained();
+      mbist_write_run(1'b1, previous);
+      mbist_active = 1'b1;
+      invalidate_tables();
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b1, "MBIST_BUSY", 10);
+      reg_check(ADDR_STATUS, 32'h16);
+      status_after_apb_reset(32'h16);
+      mbist_wait(1'b0, 1'b1, 80, "MBIST across presetn");
+      mbist_active = 1'b0;
+      mbist_write_run(1'b0, previous);
+      poll_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+
+      // with rst_pix_n held low, so PIXEL_RESET must read 1 at once
+      assert_pixel_reset(0);
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b1, "PIXEL_RESET");
+      reg_check(ADDR_STATUS, 32'h08);
+      status_after_apb_reset(32'h08);
+      @(negedge clk_pix);
+      #1.0;
+      pix_reset_level = 1'b1;
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      check_status_bit(STATUS_IDLE, 1'b1, "IDLE");
     endtask
 
     // register map, table load and read-back, and every refusal of a table access
@@ -2060,8 +2435,59 @@ module nishio_bnr_tb;
       scan_table_access();
     endtask
 
+    // rst_pix_n asserted lead_ns before the tck edge that ends Capture-DR of MBIST_STATUS, after a finished test
+    // on good memories
+    task automatic capture_meets_pixel_reset(input real lead_ns);
+      bit [63:0] captured;
+      bit        busy;
+      bit        done;
+      bit [15:0] fails;
+
+      if (tap_instruction != IR_MBIST_STATUS)
+        tap_load_ir(IR_MBIST_STATUS);
+      fork
+        tap_shift_dr(lanes + 6, 64'h0, captured);
+        begin
+          wait (tap_state == TAP_SELECT_DR);
+          #(2.0 * TCK_PERIOD_NS - lead_ns);
+          assert_pixel_reset(40);
+        end
+      join
+      busy = captured[0];
+      done = captured[1];
+      fails = 16'(captured >> 2);
+      $display("%s: MBIST_STATUS captured %0.1f ns after rst_pix_n: BUSY %0b DONE %0b FAIL 0x%03h", test_name, lead_ns,
+               busy, done, fails);
+      if (busy || done && fails != 0)
+        fail($sformatf("MBIST_STATUS captured %0.1f ns after rst_pix_n: BUSY %0b DONE %0b FAIL 0x%03h, expected DONE 0 or the finished test's flags",
+                       lead_ns, busy, done, fails));
+    endtask
+
+    // RUN still 1 from a finished test: the pixel reset must not start another, so a frame is accepted
+    task automatic no_second_test();
+      settings_t settings;
+      bit        busy;
+      bit        done;
+      bit [15:0] fails;
+
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b0, "PIXEL_RESET");
+      for (int i = 0; i < 6; i++) begin
+        mbist_read_status(busy, done, fails);
+        if (busy) begin
+          fail("MBIST_STATUS.BUSY 1 after a pixel reset with RUN left at 1 from a finished test");
+          break;
+        end
+      end
+      check_status_bit(STATUS_MBIST_BUSY, 1'b0, "MBIST_BUSY");
+      settings = make_settings(16, 4, 1, 'h0200, 0, 1'b1);
+      configure(settings);
+      run_frame(new_frame(16, 4, PIXELS_RANDOM, 4094), 1'b1);
+      wait_drained();
+    endtask
+
     // tap instructions and MBIST
     task automatic test_mbist();
+      real       capture_leads[$] = '{20.0, 70.0};
       settings_t settings;
       bit [63:0] captured;
       bit [3:0]  instruction;
@@ -2269,6 +2695,33 @@ module nishio_bnr_tb;
       mbist_wait(1'b0, 1'b0, 4, "MBIST request withdrawn");
       run_frame(new_frame(64, 8, PIXELS_RANDOM, 4094), 1'b1);
       wait_drained();
+
+      // RUN raised while the pixel domain is in reset: the test runs once the domain is out of reset and idle
+      assert_pixel_reset(0);
+      poll_status_bit(STATUS_PIXEL_RESET, 1'b1, "PIXEL_RESET");
+      mbist_write_run(1'b1, previous);
+      tap_idle(4);
+      @(negedge clk_pix);
+      #1.0;
+      pix_reset_level = 1'b1;
+      mbist_active = 1'b1;
+      mbist_wait(1'b0, 1'b1, 80, "MBIST requested during a pixel reset");
+      mbist_active = 1'b0;
+
+      // captures racing a pixel reset after the test, each followed by a check that RUN left at 1 starts nothing
+      foreach (capture_leads[i]) begin
+        if (i > 0) begin
+          mbist_write_run(1'b0, previous);
+          mbist_write_run(1'b1, previous);
+          mbist_active = 1'b1;
+          mbist_wait(1'b0, 1'b1, 80, "MBIST before a pixel reset");
+          mbist_active = 1'b0;
+        end
+        capture_meets_pixel_reset(capture_leads[i]);
+        no_second_test();
+      end
+      mbist_write_run(1'b0, previous);
+      mbist_wait(1'b0, 1'b0, 4, "MBIST after RUN cleared");
     endtask
   endclass
 
@@ -2445,7 +2898,7 @@ module nishio_bnr_tb;
       apb_result_data = '0;
       forever begin
         #(PCLK_PERIOD_NS - APB_DRIVE_NS - 0.5);
-        if (!presetn) begin
+        if (!presetn && !apb_request_hold) begin
           apb_result_aborted = 1'b1;
           break;
         end
