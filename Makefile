@@ -2,7 +2,7 @@ THREADS ?= 8
 CONFIG := signoff/nishio_bnr.toml
 SIGNOFF := signoff run $(CONFIG) -j $(THREADS)
 
-.PHONY: ci bench mutants place check early verify verify-bad signoff ir-picture workloads-ir ir-maps clean
+.PHONY: ci bench mutants place check early verify verify-bad signoff ir-picture workloads-ir ir-maps ir-target ir-target-bad clean
 
 # sources, bench, coverage and mutants on the RTL
 bench:
@@ -37,7 +37,7 @@ signoff:
 	$(MAKE) -C flow gds views picture check-views check-views-bad
 	$(MAKE) -C verify all bad
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
-	$(MAKE) ir-picture workloads-ir
+	$(MAKE) ir-picture workloads-ir ir-target ir-target-bad
 
 # sign-off's feed points, from the supply pins that the grid stage placed
 sources:
@@ -64,6 +64,21 @@ workloads-ir:
 ir-maps:
 	$(PYTHON_EXE) verify/ir_workloads.py $(DEF) build/signoff/ir_workloads.rst \
 	  build/signoff/ir_workload build/signoff/ir_quarter build/signoff/ir_idle
+
+# the specification's IR target, 2% per rail at 1.25 times the sustained stream, scaled from the workload's run
+# and the own power check's count of the macros; the bad input raises the VDD drop to 1.7%
+POWER_LOG ?= build/own/final/power/power.log
+
+ir-target:
+	python3 verify/ir_target.py build/signoff/ir_workload $(POWER_LOG)
+
+ir-target-bad:
+	mkdir -p build/signoff/ir_target_bad
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  [i.update(text="1.700 % (at most 1.6), 20.40 mV") for i in r["checks"]["ir"]["items"] if i["name"] == "drop/VDD"]; \
+	  json.dump(r, open(sys.argv[2], "w"))' build/signoff/ir_workload/report.json build/signoff/ir_target_bad/report.json
+	python3 verify/ir_target.py build/signoff/ir_target_bad $(POWER_LOG) > build/signoff/ir_target_bad/check.log; \
+	  test $$? -eq 1 && grep -qx 'over the limit on VDD' build/signoff/ir_target_bad/check.log
 
 clean:
 	rm -rf build/flow build/signoff
