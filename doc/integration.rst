@@ -10,23 +10,22 @@ function in the specification; this manual gives what the chip needs to place,
 power, clock, constrain and test the block.
 
 The block is not signed off.
-Every figure below comes from the closing database, which the flow of commit
-``ec5ec5b`` builds in ``build/flow`` on the outline of the specification,
-section Physical outline (run record *Closure runs*, section The antenna stage
-in the chain).
+Every figure below comes from the closing run, RTL and flow of commit
+``86b2729``, whose database the flow builds in ``build/flow`` on the outline of
+the specification, section Physical outline (run record *Port repairs and their
+layout*, section First layout of the repairs).
 In that flow the ECO stage repairs the detailed route in two rounds, each on
 the extracted wires of the route before it, by sizing up cells and adding
 buffers, and routes the touched nets again.
-The antenna stage then places 84 diodes on the ECO stage's clean route, with
+The antenna stage then places diodes on the ECO stage's clean route, with
 every other cell locked in place, and the design is routed again.
-The stages up to and including the ECO stage were built from a clean checkout
-of commit ``9eb93d9``, whose stages up to that point are the same.
-Sign-off's workload power and IR are the one exception, since they were read
-on the ECO stage's database (see Power and IR).
+In the closing run its two rounds placed 115 and 6 diodes, the first round
+also inserted 4 jumpers on 3 nets, and the route came clean after each round
+(``build/flow/13_antenna.log``).
 Each table names the file or make target it was read from.
-Release 1.0 (run record *Release 1.0*) came from the flow of commit
-``28a51f4``, whose final stage takes the detailed route directly, so the
-timing figures of its views differ from these.
+Release 1.0 (run record *Release 1.0*) came from commit ``28a51f4``, whose
+final stage takes the detailed route directly and whose RTL predates the port
+repairs of commit ``86b2729``, so its views differ from these.
 
 
 Hand-off views
@@ -70,7 +69,7 @@ derived in the specification, section Physical outline.
 Origin is the die's south-west corner.
 
 Outline from ``build/flow/2_floorplan.rpt``, pin spans from the pin boxes of
-``build/flow/final.def`` (closing run, flow of commit ``ec5ec5b``):
+``build/flow/final.def`` (closing run, RTL and flow of commit ``86b2729``):
 
 ===================================== ==========================================
 Item                                  Value
@@ -86,7 +85,8 @@ south pins, x                         2,584.22 to 2,689.06 um
 
 Inside, four rows of three SRAM macros run east-west with the lanes in the
 central band between the inner rows; the normalizer, APB slave, TAP and MBIST
-controller lie east of the macros, which end at x = 2,584.00 um.
+controller lie east of the macros, which end at x = 2,584.00 um
+(``build/flow/3_macros.rpt``).
 
 
 Pins
@@ -141,8 +141,8 @@ The chip is expected to:
 * keep its own drop up to the feed points within the share of the IR limit that
   is left to it (see Power and IR).
 
-Feed points from ``build/flow/6_pdn.rpt`` (closing run, flow of commit
-``ec5ec5b``), every pin 2.2 um wide:
+Feed points from ``build/flow/6_pdn.rpt`` (closing run, RTL and flow of
+commit ``86b2729``), every pin 2.2 um wide:
 
 ===== ====== ================================================ =====================
 Rail  Edge   x of the pin centres (um)                        y (um)
@@ -175,22 +175,23 @@ same values.
 
 Insertion delay at the rising edge, from ``report_clock_latency`` in
 ``build/flow/views/flat_slow.log`` and ``flat_fast.log``, written by
-``make -C flow check-views`` (closing run, flow of commit ``ec5ec5b``):
+``make -C flow check-views`` (closing run, RTL and flow of commit
+``86b2729``):
 
 =========== ======================== ========================
 Clock       Slow, min to max (ns)    Fast, min to max (ns)
 =========== ======================== ========================
-``clk_pix`` 3.914 to 5.356           1.684 to 2.383
-``pclk``    1.119 to 1.324           0.487 to 0.574
-``tck``     1.177 to 2.072           0.528 to 0.848
+``clk_pix`` 3.950 to 5.499           1.744 to 2.532
+``pclk``    1.463 to 1.737           0.648 to 0.789
+``tck``     1.016 to 1.413           0.454 to 0.624
 =========== ======================== ========================
 
-At both corners the earliest ``clk_pix`` pin is line buffer 0's ``A_CLK``.
-The latest is that of ``u_core.g_bank[7].u_bank.word[19]_reg`` at the slow
-corner and that of ``u_control.u_mbist.bist_en_reg`` at the fast corner.
-At the slow corner the ``tck`` spread comes from the TAP's inferred clock
-gates (``u_control.u_tap.instruction[2]_reg`` at 1.177 ns,
-``data_shift[14]_reg`` at 2.072 ns).
+The earliest ``clk_pix`` pin is a table bank's ``A_CLK`` (bank 3 at the slow
+corner, bank 0 at the fast corner), and the latest is that of
+``u_control.u_mbist.bist_ren_reg`` at both corners.
+At the slow corner the ``tck`` spread lies between the TAP's ungated registers
+(``u_control.u_tap.u_status_sync.stage1[0]_reg`` at 1.016 ns) and those behind
+its inferred clock gates (``data_shift[31]_reg`` at 1.413 ns).
 
 The block's port budgets count from each clock's mean arrival at the block's
 registers, so the chip balances its tree against the block's registers and
@@ -306,21 +307,21 @@ database with each input and output at 0 ns against its clock at the pin, no
 on-chip variation and the loads above.
 They are read from ``build/flow/views/flat_slow.timing`` and
 ``flat_fast.timing``, written by ``make -C flow check-views`` (closing run,
-flow of commit ``ec5ec5b``):
+RTL and flow of commit ``86b2729``):
 
 =================================== ========= ================ ================
 Ports                               Clock     Slow (ns)        Fast (ns)
 =================================== ========= ================ ================
-``in_*`` setup / hold               clk_pix   -3.083 / 3.766   -1.474 / 1.765
-APB inputs setup / hold             pclk      6.014 / 0.559    1.922 / 0.297
-``tms``, ``tdi`` setup / hold       tck       2.476 / 0.504    0.764 / 0.261
-``scan_in[6:0]`` setup / hold       clk_pix   -2.724 / 3.939   -1.365 / 1.784
-``scan_in[7]`` setup / hold         pclk      -0.529 / 0.659   -0.285 / 0.333
-``out_*`` clock to output           clk_pix   5.463 to 5.657   2.391 to 2.458
-APB outputs clock to output         pclk      2.079 to 2.547   0.869 to 1.026
-``tdo`` clock to output             tck       2.689 to 2.726   1.118 to 1.132
-``scan_out[6:0]`` clock to output   clk_pix   6.369 to 7.047   2.640 to 2.895
-``scan_out[7]`` clock to output     pclk      2.925 to 3.138   1.133 to 1.208
+``in_*`` setup / hold               clk_pix   -3.147 / 3.832   -1.523 / 1.765
+APB inputs setup / hold             pclk      6.915 / 1.087    2.261 / 0.507
+``tms``, ``tdi`` setup / hold       tck       2.719 / 0.510    0.778 / 0.271
+``scan_in[6:0]`` setup / hold       clk_pix   -3.061 / 3.859   -1.456 / 1.723
+``scan_in[7]`` setup / hold         pclk      -0.426 / 0.540   -0.245 / 0.284
+``out_*`` clock to output           clk_pix   5.426 to 5.650   2.380 to 2.458
+APB outputs clock to output         pclk      2.356 to 2.790   1.007 to 1.170
+``tdo`` clock to output             tck       1.842 to 1.916   0.770 to 0.795
+``scan_out[6:0]`` clock to output   clk_pix   6.106 to 7.475   2.619 to 3.136
+``scan_out[7]`` clock to output     pclk      3.092 to 3.279   1.237 to 1.301
 =================================== ========= ================ ================
 
 A positive setup is the time the data must arrive ahead of the clock edge at
@@ -334,26 +335,27 @@ The wider tolerance at the outputs covers the model's loss of each output
 wire's resistance, since it lumps the wire's capacitance at the driver.
 On the closing views both models passed with all 264 figures
 (``build/flow/views/check_slow.log`` and ``check_fast.log``).
-Setup and hold agree to under 0.1 ps, and clock-to-output to 1.9 ps at most
-(``prdata[7]`` at the slow corner).
+Setup and hold agree to under 0.1 ps, and clock-to-output to 2.0 ps at most
+(``scan_out[2]`` at the slow corner).
 ``make -C flow check-views-bad`` gives the check a copy of the slow model whose
 hold at ``in_valid`` is 0.2 ns short, and the check refused it on the closing
-views (``make signoff`` runs both).
+views with one miss (``build/flow/bad/model_hold.log``; ``make signoff`` runs
+both).
 
 With the constraints' 5% derates, flat timing asks more than the models give.
 The chip must allow for this margin at the block's ports or time the block flat
 from its netlist, parasitics and constraints.
 The margins are printed by ``make -C flow check-views`` in
-``build/flow/views/flat_slow.log`` and ``flat_fast.log`` (closing run, flow of
-commit ``ec5ec5b``):
+``build/flow/views/flat_slow.log`` and ``flat_fast.log`` (closing run, RTL and
+flow of commit ``86b2729``):
 
 ============================= ================== ==================
 Figure                        Slow               Fast
 ============================= ================== ==================
-input setup                   0.396 ns           0.146 ns
-input hold                    0.336 ns           0.146 ns
-clock to output, latest       0.352 ns later     0.145 ns later
-clock to output, earliest     0.341 ns earlier   0.142 ns earlier
+input setup                   0.480 ns           0.175 ns
+input hold                    0.329 ns           0.143 ns
+clock to output, latest       0.374 ns later     0.157 ns later
+clock to output, earliest     0.362 ns earlier   0.153 ns earlier
 ============================= ================== ==================
 
 
@@ -411,8 +413,9 @@ RUN is written 0 and then 1 to request another.
 
 A test takes 10 x 512 access cycles of ``clk_pix``.
 On the closing netlist DONE read 1 over the TAP 5,387 ``clk_pix`` cycles after
-RUN was written, with ``A_BIST_EN`` high for 5,122 cycles (``make -C verify
-mbist``, closing run, flow of commit ``ec5ec5b``).
+RUN was written, with ``A_BIST_EN`` high for 5,122 cycles and no fail flag set
+(``make -C verify mbist``, ``build/own/final/mbist.log``, closing run, RTL and
+flow of commit ``86b2729``).
 Writing RUN 0 or asserting ``trst_n`` during a test aborts it with DONE at 0.
 
 
@@ -429,22 +432,23 @@ Outside test, ``scan_out`` shows the last flip-flop of each chain and toggles
 with the function.
 
 Chains from ``build/flow/7_gpl.chains``, the list that global placement writes
-as it stitches them (closing run, flow of commit ``ec5ec5b``):
+as it stitches them (closing run, RTL and flow of commit ``86b2729``):
 
 ====== ========= ============ ============= ==============
 Chain  Clock     Flip-flops   Scan-in port  Scan-out port
 ====== ========= ============ ============= ==============
-0      clk_pix   729          scan_in[0]    scan_out[0]
-1      clk_pix   729          scan_in[1]    scan_out[1]
-2      clk_pix   729          scan_in[2]    scan_out[2]
-3      clk_pix   729          scan_in[3]    scan_out[3]
-4      clk_pix   729          scan_in[4]    scan_out[4]
-5      clk_pix   729          scan_in[5]    scan_out[5]
-6      clk_pix   729          scan_in[6]    scan_out[6]
+0      clk_pix   749          scan_in[0]    scan_out[0]
+1      clk_pix   749          scan_in[1]    scan_out[1]
+2      clk_pix   749          scan_in[2]    scan_out[2]
+3      clk_pix   749          scan_in[3]    scan_out[3]
+4      clk_pix   749          scan_in[4]    scan_out[4]
+5      clk_pix   749          scan_in[5]    scan_out[5]
+6      clk_pix   749          scan_in[6]    scan_out[6]
 7      pclk      334          scan_in[7]    scan_out[7]
 ====== ========= ============ ============= ==============
 
-The chains hold 5,437 flip-flops in all.
+The chains hold 5,577 flip-flops in all, and ``make -C verify chains`` traced
+the same lengths in the closing netlist (``build/own/final/scan_chains.log``).
 
 
 Power and IR
@@ -454,42 +458,76 @@ Power is at the typical corner (1.20 V, 25 C).
 Every figure rests on the SRAM's Liberty energies and, for IR, on its abstract,
 so all are estimates.
 
-The three workloads ran with their own activity and the extracted parasitics.
-The own check (``make -C verify power``) ran on the closing netlist (closing
-run, flow of commit ``ec5ec5b``).
-Sign-off's runs (``make workloads-ir``) ran on the ECO stage's database, which
-is the closing database without the antenna stage's diodes.
-That database was built by the flow of commit ``e79ae4b``, and its final DEF is
-identical to that of a clean-checkout build of commit ``9eb93d9``.
+The three workloads ran with their own activity and the extracted parasitics
+of the closing database (closing run, RTL and flow of commit ``86b2729``).
+The own check (``make -C verify power``) runs 1,000 cycles of each workload on
+the closing netlist and charges every macro clock edge at the Liberty's energy
+for its state of ``A_MEN``, ``A_WEN`` and ``A_REN``.
+Sign-off's runs (``make workloads-ir``) take OpenSTA's macro power, which
+weighs those states by independent pin duties and so reads the macros low.
+On the own check's activity OpenSTA gives the macros 62.19 mW against the
+count's 69.01 mW at full rate, and 2.24 mW against 17.62 mW at quarter rate.
+Sign-off's full-rate power is averaged over four whole line periods of the
+sustained stream in the bench run ``test=workload`` (6,432 cycles, from the
+blanking ahead of input line 2 to the last pixel of input line 5, run record
+*Power window of the workload and the macros' power*, section The window).
+The quarter-rate run averages the whole frames of ``test=quarter`` and the idle
+run the idle stretch of ``test=idle``.
 
-======================= ============ ============ ============ ============= ===========
-Workload                Own check    Macros (mW)  Clock (mW)   Sign-off run  Worst drop
-                        total (mW)                             power (mW)    (sign-off)
-======================= ============ ============ ============ ============= ===========
-full rate               141.8        69.0         32.5         98.70         0.82%
-quarter rate (binned)   50.1         17.6         17.4         33.42         0.36%
-idle (clock running)    2.2          0.005        1.9          2.16          0.08%
-======================= ============ ============ ============ ============= ===========
+Power from ``build/own/final/power/summary.rst`` and the ``report.json`` of
+``build/signoff/ir_workload``, ``ir_quarter`` and ``ir_idle``:
 
-The own check measures 1,000 cycles of sustained stream and counts every
-enabled macro clock edge at the Liberty's energy; sign-off's run
-(``make workloads-ir``) averages the bench's whole frame, line-buffer fill
-included, and takes OpenSTA's macro power.
-Quarter-rate power is 35.3% of full load (at most 40%), and idle standard-cell
-power 3.0% (at most 15%).
-The worst drop lies in the middle of the central band.
-At 1.25 times the full-rate power the sign-off drop scales to 1.03%; scaled to
-1.25 times the sustained stream it would be about 1.47%, an estimate and not a
-run.
+======================= ============ ============ ============ =============
+Workload                Own check    Macros (mW)  Clock (mW)   Sign-off run
+                        total (mW)                             power (mW)
+======================= ============ ============ ============ =============
+full rate               142.1        69.0         32.6         154.66
+quarter rate (binned)   50.3         17.6         17.4         33.84
+idle (clock running)    2.4          0.005        2.1          2.38
+======================= ============ ============ ============ =============
 
-The block's limit is 1.6% at the workload's own power (2% at 1.25 times it).
-The chip's drop up to the feed points adds to the block's.
+In the own check, quarter-rate power is 35.4% of full load (at most 40%), and
+idle standard-cell power 3.3% (at most 15%).
+
+Static IR drop from ``build/signoff/ir_workloads.rst`` for the three runs, and
+from the IR target check (``make ir-target``) at 1.25 times the sustained
+stream:
+
+=============================== ========== ================ ================ ======
+Run                             Power (mW) VDD drop         VSS drop         Limit
+=============================== ========== ================ ================ ======
+``test=workload``               154.66     1.22% (14.60 mV) 1.16% (13.90 mV) 1.6%
+``test=quarter``                33.84      0.33% (3.97 mV)  0.32% (3.89 mV)  1.6%
+``test=idle``                   2.38       0.05% (0.64 mV)  0.07% (0.87 mV)  1.6%
+1.25 times the sustained stream 201.85     1.59%            1.51%            2%
+=============================== ========== ================ ================ ======
+
+Sign-off's ``ir`` check holds each run to 1.6% at that run's own power, which
+is the specification's 2% divided by 1.25.
+The IR target check scales the workload's drop in proportion to power, to
+1.25 times the sustained stream, and holds it to the specification's 2% per
+rail.
+As the sustained stream it takes 161.48 mW, the window's 154.66 mW plus the
+6.83 mW that OpenSTA lacks in the macros at full rate, since that is more than
+the own check's 142.10 mW.
+``make ir-target-bad`` gives the check a VDD drop of 1.7% in the workload's run,
+which scales to 2.22%, and the check refused it.
+The worst drop at full rate lies in the central band just south of table bank 2,
+at (2,173.68, 1,058.91) um on VDD and (2,060.36, 1,054.83) um on VSS.
+The chip's drop up to the feed points adds to the block's, and at the target
+power the block leaves 0.41% on VDD and 0.49% on VSS of the specification's
+2%.
 
 
 Open items
 ----------
 
 The block is not signed off.
+Sign-off of the closing run (``build/signoff/nishio_bnr/report.json``) ended
+SIGNOFF OPEN with 28 checks passed and two open: setup in ``func`` at the slow
+corner, -0.606 ns at 22 of 13,097 endpoints, and electrical, with a fanout of
+16 (at most 8) at one clock-tree root buffer and a slew of 0.629 ns (at most
+0.595 ns) at ``A_REN`` of table bank 7.
 The README and the list in ``signoff/pending`` give the open items, each with
 its figure.
 Beyond them, the views have these limits:

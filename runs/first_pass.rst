@@ -83,7 +83,7 @@ and 5), 3 LVS shorts (one of them joining VDD and VSS through signal wires) and
 69 antenna nets.
 
 Second route: Metal4 and Metal5 closed over the macros
------------------------------------------------------
+------------------------------------------------------
 
 With Metal5 closed over every macro as well (commit ``6427933``), wires cross a
 macro row only on TopMetal1 and run along it in the channels and the band.

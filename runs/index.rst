@@ -378,3 +378,23 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - --
      - --
      - ``power_window.rst``
+   * - closing run: first layout of the port repairs
+     - RTL and flow of ``86b2729`` (``make signoff`` on 8 threads)
+     - views, picture, own checks, sign-off with ``--record``; sign-off and workload IR again with the pending list
+     - -0.651 at global route; -0.621 on the ECO route; -0.606 sign-off
+     - -6.871 sign-off
+     - met sign-off (+0.042 slow)
+     - 0
+     - 2 router violations on the detailed route, 0 after the ECO stage, 0 antenna nets, DRC and LVS clean; 2 electrical misses (fanout 16 at a tree root, one ``A_REN`` slew)
+     - 886,443 um2 of cells, 56.6% utilization
+     - ``port_repairs.rst``, ``signoff.csv``
+   * - second layout: staged settings selected from registers, wide clock drivers split, global route in two sessions (trial, not applied)
+     - ``runs/trial_second_layout.patch`` on the closing commit, from the tree stage on the placed database of its RTL
+     - antenna stage, stopped (DRT-1010 after 4 jumpers on the unclean route)
+     - -0.007 at the tree; -0.122 at global route; -1.477 on the detailed route; -1.399 on the ECO route
+     - -0.314 at global route; -6.894 on the ECO route
+     - met at global route and on the ECO route (+0.052 fast)
+     - 0
+     - 12 router violations on the detailed route, 5 after the ECO stage, shorts over the inner macro rows
+     - not recorded
+     - ``port_repairs.rst``

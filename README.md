@@ -14,8 +14,8 @@ buffers hold the window's lines; a TAP runs memory BIST on all twelve macros.
 ![routed layout](runs/layout.png)
 
 The picture shows the cells and macros of the closing run's routed design
-(drawn by `flow/picture.py` from the final DEF of the flow of commit
-`ec5ec5b`): a 2:1 die with four rows of
+(drawn by `flow/picture.py` from the final DEF of the RTL and flow of commit
+`86b2729`): a 2:1 die with four rows of
 three SRAM macros, the lanes and crossbar in the central band with the pixel
 stream entering at mid-height on the west edge, the registers of the outer
 macros in the channels between the rows, and the normalizer, APB slave, TAP
@@ -24,19 +24,17 @@ and MBIST at the east end.
 ## Targets and results
 
 Figures name the run that made them.
-"Closing run" is `signoff run signoff/nishio_bnr.toml -j 8 --record` on the
-routed design of the flow of commit `ec5ec5b`, whose antenna stage puts diodes
-on the ECO stage's clean route with every cell locked (`runs/closure.rst`,
-section The antenna stage in the chain; figures in `runs/signoff.csv`); "own
-checks" are `make -C verify all bad` on the same database.
-A `make signoff` from a clean checkout of `7eb00d7` (the flow of `ec5ec5b`;
-later commits change only records, trial patches and the wording of the
-pending row), with `SIGNOFF_FLAGS=--record`, rebuilt the design on
-8 threads and wrote the same 20 figures to `runs/signoff.csv`, byte for byte,
-with the same verdict (`runs/release.rst`); the table's figures are those of
-both runs.
-The three workloads' sign-off power and IR (`make workloads-ir`) are from that
-clean-checkout run, on the closing database with its 84 diodes.
+"Closing run" is the layout of the RTL and flow of commit `86b2729`, which
+holds the port repairs, built from an empty build folder by
+`make signoff THREADS=8 SIGNOFF_FLAGS=--record` (`runs/port_repairs.rst`, First
+layout of the repairs); its figures are in `runs/signoff.csv`.
+Later commits change the testbench, the own checks, the documents, the records
+and one bad input of the flow's own check, not the RTL, the constraints or the
+scripts of the flow's stages.
+Sign-off, the workload IR runs and the IR target check were run again on that
+build with the testbench and pending list of `5cb75bf`, with the same
+figures; the table gives that run's results, and "own checks" are
+`make verify verify-bad` of the closing run.
 The block is flat, so sign-off's timing is its flat timing.
 
 | Target | Limit | Result | Run |
@@ -44,85 +42,82 @@ The block is flat, so sign-off's timing is its flat timing.
 | throughput | 1,000 pixels per 1,000 cycles | 1,000 | closing run, bench `test=workload` |
 | latency | constant, at most 27 cycles | 23 in every run | closing run, bench |
 | lane count | 8 or 12, nearer 32,000 cells, 12 only under 35,000 | 8 (36,734 cells; 12 lanes give 52,620) | `runs/lane_count.rst` |
-| cells | 64,000 (locked); about 32,000 estimated | 41,695 synthesized | closing run `size` |
+| cells | 64,000 (locked); about 32,000 estimated | 42,031 synthesized | closing run `size` |
 | bench on RTL and netlists | every run passes | 12 of 12 on the RTL, the synthesized and the routed netlist | closing run `bench`, `gatesim` |
-| coverage | 90% of lines and of branches | pass | closing run `coverage`; also in CI |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (one proof undecided, `runs/mutants_variance.rst`), 18 of 20 | closing run `mutants` |
+| coverage | 90% of lines and of branches | 99.1% of lines, 97.9% of branches | closing run `coverage`; also in CI |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30 (one proved equivalent), 18 of 20 | closing run `mutants` |
 | equivalence | routed netlist equals synthesis and RTL | pass | closing run `equiv`, `rtl` |
 | constraints, crossings, structure, exceptions | as the specification | pass | closing run |
 | outline | 2:1 die, 5.095 to 5.150 mm2 | 3,205.44 x 1,602.72 um, 5.137 mm2 | closing run `size`, `goals` |
-| setup, `func`, slow corner | slack at least 0 | -0.661 ns, 2 of 12,815 endpoints (the root gate's enable); -1.639 ns on 88 before the ECO stage | closing run `slack` |
-| hold, both modes | slack at least 0 | met at every corner (-0.032 ns at one scan input before the ECO stage) | closing run `slack` |
-| `shift` mode setup, recovery, removal | slack at least 0 | met | closing run `slack` |
-| clocks | slew 150 ps at typical, port registers within the window | 22 of 22 items met | closing run `clocks` |
-| electrical | Liberty and SDC limits | met (19 of 19 items); 33 slew and 7 capacitance misses before the ECO stage, 4 slew misses on the ECO route of commit `c8ae798` | closing run `electrical` |
-| routing | no router violation, no open or short | clean (14 router violations before the ECO stage's route) | closing run `routing` |
-| antennas | none | none (68 nets, worst 459.0 of 200, before the antenna stage) | closing run `antenna` |
-| DRC | no marker | clean (8 markers at the router's violations before the ECO stage's route, on the flow of `28a51f4`); density not checked by sign-off | closing run `drc` |
-| LVS | clean | clean (4 shorts before the ECO stage's route) | closing run `lvs` |
-| IR drop | at most 1.6% at the workload's power (2% at 1.25 times it) | 0.82% at sign-off's bench frame; workloads on the closing database: 0.82% (9.88 mV) at full rate, 0.36% quarter rate, 0.08% idle (1.03% scaled to 1.25 times, 1.0 database) | closing run `ir`; `make ir-picture workloads-ir` in the clean-checkout run of `7eb00d7`, and earlier builds (`runs/ir_workload.png`) |
-| power, full rate | -- | 141.8 mW own check (sustained stream), 98.7 mW sign-off (whole bench frame) | own checks, closing run `power` |
+| setup, `func`, slow corner | slack at least 0 | -0.606 ns on 22 of 13,097 endpoints: the clock-gate enables from `pixel_valid_reg` and the BIST data inputs of one line buffer (pending) | closing run `slack` |
+| hold, both modes | slack at least 0 | met at every corner (+0.042 ns at the slow corner) | closing run `slack` |
+| `shift` mode setup, recovery, removal | slack at least 0 | met (setup +2.368 ns at the slow corner, hold as in `func`) | closing run `slack` |
+| clocks | slew 150 ps at typical, port registers within the window | met (clock slew at most 138 ps at typical; port registers within their windows) | closing run `clocks` |
+| electrical | Liberty and SDC limits | 2 pins at every corner: fanout 16 at one tree root, 0.629 ns slew at one `A_REN` (pending) | closing run `electrical` |
+| routing | no router violation, no open or short | clean (2 router violations after the detailed route) | closing run `routing` |
+| antennas | none | none | closing run `antenna` |
+| DRC | no marker | clean; density not checked by sign-off | closing run `drc` |
+| LVS | clean | clean | closing run `lvs` |
+| IR drop | 2% per rail at 1.25 times the sustained stream (locked: 1.6% at the workload's power) | 1.59% VDD, 1.51% VSS at 1.25 times the sustained stream (201.9 mW: sign-off's 154.7 mW window plus the own check's macro shortfall of 6.8 mW), met; sign-off at the window's power 1.216% (14.6 mV) VDD, 1.155% VSS; quarter rate and idle in `runs/port_repairs.rst` | closing run `ir`, `make ir-target`; `make workloads-ir` |
+| power, full rate | -- | 142.1 mW own check (sustained stream, 69.0 mW macros), 154.7 mW sign-off (four line periods of the stream; macros about 4 mW low, a 'tool:' item) | own checks, closing run `power` |
 | flops behind clock gates | at least 90% | 98.4% | own checks, routed netlist |
-| idle cell power | at most 15% of full load | 3.0% | own checks, routed netlist, extracted parasitics |
-| quarter-rate power | at most 40% of full load | 35.3% | own checks, routed netlist, extracted parasitics |
+| idle cell power | at most 15% of full load | 3.3% | own checks, routed netlist, extracted parasitics |
+| quarter-rate power | at most 40% of full load | 35.4% | own checks, routed netlist, extracted parasitics |
 | macro enables | no macro enabled without an access | none at full and quarter rate | own checks |
-| MBIST, scan, reset on the routed netlist | MBIST passes and fails on a fault; chains at their length; no unknown output | MBIST DONE after 5,387 cycles, no fail flag, faulty model flagged (0x400); 7 x 729 and 1 x 334 flops; 0 of 50 outputs unknown | own checks |
-| timing models | within 20 ps (50 ps clock to output) of flat timing | within 1.9 ps at both corners, 264 figures each; a spoiled model refused | `make -C flow check-views check-views-bad` on the closing database |
-| utilization | 53% at the outline | 56.3% of the core after tree, repair and hold buffers (52.8% synthesized) | own checks |
+| MBIST, scan, reset on the routed netlist | MBIST passes and fails on a fault, a failed memory reads failed after `rst_pix_n`; chains at their length; no unknown output | MBIST DONE after 5,387 cycles, no fail flag, faulty model flagged (0x400) and still shown with DONE at captures 20 and 70 ns after `rst_pix_n`; 7 x 749 and 1 x 334 flops; no output unknown after reset | own checks |
+| timing models | within 20 ps (50 ps clock to output) of flat timing | within 2.0 ps at both corners, 264 figures each; a spoiled model refused | `make -C flow check-views check-views-bad` in the closing run |
+| utilization | 53% at the outline | 56.6% of the core after tree, repair and hold buffers | own checks |
 
 ## Status
 
 **The block is not signed off.**
-Release 1.0 (flow of commit `28a51f4`) was handed off with its sign-off
-open (`runs/release.rst`).
-Since then the ECO stage runs in the chain (commits `bd1841b` to `c8ae798`):
-it repairs the detailed route on its extracted parasitics read as sign-off
-reads them (capacitance times 1.12 at the slow corner, 0.88 at the fast one),
-by sizing up and a few buffers, and routes again only the nets it touched.
-Its route came clean, and with it routing, LVS and DRC; setup went
-from -1.639 ns to -0.665 ns and hold is met at every corner.
-Commit `e79ae4b` gives the stage a second round on its own first route's
-extraction: pins still over their slew or capacitance limit get a stronger
-driver, or a strong buffer after a driver that has no stronger cell, and the
-touched nets are routed again.
-That closed the last 4 slew misses.
+Release 1.0 (flow of commit `28a51f4`) was handed off with its sign-off open
+(`runs/release.rst`); the layout before the port repairs (flow of `ec5ec5b`)
+ended SIGNOFF OPEN with only `slack` open at -0.661 ns (`runs/closure.rst`).
 
-Commit `ec5ec5b` adds an antenna stage after the ECO stage.
-On the ECO stage's clean route it locks every placed cell while the repair
-places diodes, so that they take free sites only, and routes again; it runs
-such rounds while the route is clean and nets are left, at most three.
-An earlier round with the cells free had moved them and left 97 router
-violations.
-On the clean-checkout build of `9eb93d9` two rounds put in 84 diodes and took
-the nets over the antenna ratio from 68 to 4 and then 0, with the route clean
-after each.
+Since then four faults at the ports are mended in the RTL (`86b2729`), each
+with a test that failed before the mend and passes after it on the RTL and on
+the synthesized and routed netlists (`runs/port_repairs.rst`):
 
-The closing run (flow of `ec5ec5b`, 5,233 s beside other runs) ended SIGNOFF OPEN: 28 checks passed, among them `antenna`, `electrical`, `routing`, `drc` and `lvs`, and only `slack` is open, under its row.
-Open, with its figure and the attempts made in `signoff/pending`:
+- the frame-start cycle ran on the previous frame's WIDTH and HEIGHT;
+- STATUS read the reset values of its synchronizers after `presetn`;
+- a settings copy that raced `presetn` took the register reset values (and,
+  in the same way, a capture of MBIST_STATUS racing `rst_pix_n` could show a
+  failed memory as passed);
+- a RUN raised while the pixel domain was in reset started no test.
 
-- setup in `func` at the slow corner, -0.661 ns at 2 endpoints: the root
-  gate's enable, launched from `pixel_valid_reg` with the leaves, 4.9 ns
-  after the root gate's own clock; that register takes a port, so no clock
-  tap may launch it earlier.
-  A trial RTL that takes the frame start from a register of its own met the
-  enable at the tree and at global route (-0.071 ns there, in the lanes and
-  normalizer, once the global-route stage kept its rebuffer chains, whose
-  removal had crashed the router), but its route did not come clean: 38
-  router violations over the inner macro rows were left after the ECO stage's
-  passes. It is not applied (`runs/trial_root_wake.patch`, `runs/closure.rst`).
-  A second run of that RTL, with the chains removed in a session of their
-  own before the global route was loaded again, met timing through the ECO
-  stage (+0.064 ns on its extraction, hold met), but its route left 137
-  violations at the same crossings of the inner macro rows, so the chains were
-  not the cause; the antenna stage then stopped on that unclean route
-  (`runs/closure.rst`, Root gate enable with the chains removed in a session
-  of their own; `runs/trial_chains_session.patch`).
+Sign-off's power window is now four whole line periods of the sustained
+stream in the bench run `test=workload`, so the IR check binds at the
+stream's power (`runs/power_window.rst`).
 
-A `make signoff` from a clean checkout of `7eb00d7` (the flow of `ec5ec5b`)
-took 2 h 6 min (7,565 s) alone on 8 threads, with the views, the own checks,
-the IR picture and the three workload runs, and ended SIGNOFF OPEN with only
-`slack` open (28 passed); its record of figures is the closing run's, and its
-workload IR is 0.82%, 0.36% and 0.08%.
+The sign-off run on the closing layout ended SIGNOFF OPEN: 28 checks passed, and `slack` and `electrical` are open under their rows.
+Open, with their figures and the attempts made, in `signoff/pending`:
+
+- setup in `func` at the slow corner, -0.606 ns on 22 of 13,097 endpoints:
+  the clock-gate enables of the line store, the root gate and two inferred
+  gates, launched at `pixel_valid_reg` through the frame start and the select
+  of the staged WIDTH and HEIGHT, and the BIST data inputs of line buffer 2;
+- electrical, on two pins: fanout 16 at the root buffer of one small clock
+  tree (an inferred `pclk` register gate's), and a slew of 0.629 ns against
+  0.595 ns at one macro's `A_REN`;
+- power, as a fault of sign-off (a 'tool:' row): OpenSTA weighs the macros'
+  clock energy by independent pin duties, while each macro's clock is gated by
+  the enables that choose that energy, so sign-off reads the macros about
+  4 mW low in the window; the own edge count (`make -C verify power`) stands
+  in, and the IR target check adds the difference.
+
+A second layout with the staged settings selected from registers, the tree's
+wide drivers split and the global route in two sessions met setup at global
+route (-0.122 ns) and had no wide clock driver at the tree, but its route kept shorts over
+the inner macro rows and read -1.399 ns on the ECO stage's extraction
+(`runs/port_repairs.rst`, A second layout); its changes are kept as
+`runs/trial_second_layout.patch` and are not applied.
+
+Patches of earlier trials stay in `runs/` and are not part of the build:
+`runs/trial_root_wake.patch` (root gate enable from a register of its own)
+and `runs/trial_chains_session.patch` (the global-route split alone) apply to
+commit `7eb00d7`, and `runs/trial_second_layout.patch` to the commit that adds
+it.
 
 ## Use
 
@@ -132,10 +127,10 @@ The test command, which CI runs through `.ci/run`:
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 the RTL, the flow through detailed placement with its checks and their eight
-bad-input cases, and `signoff run --early` on the placed database; on a clean
-clone with 4 sign-off threads it took 16 min alone, 28 min for commit
-`28a51f4`, 24 min for commit `291214a`, 25 min for commit `a2fbdae` and
-27 min for commit `abe1452` beside other runs.
+bad-input cases, and `signoff run --early` on the placed database.
+A rehearsal of `.ci/run` with `THREADS=4` on a clean clone of commit
+`5cb75bf`, with an empty HOME, passed in 14 min 23 s beside sign-off's
+workload IR runs.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
@@ -143,22 +138,17 @@ flat timing of the routed block with its bad input
 (`make -C flow check-views check-views-bad`), the project's own checks on the
 routed database with their bad inputs (`make verify`, `make verify-bad`), the
 full `signoff run signoff/nishio_bnr.toml`, and then, only when sign-off ends
-PASS or OPEN, the IR drop picture and sign-off's power and IR run for each of
-the three workloads (`make ir-picture workloads-ir`).
+PASS or OPEN, the IR drop picture, sign-off's power and IR run for each of the
+three workloads, and the IR target check with its bad input
+(`make ir-picture workloads-ir ir-target ir-target-bad`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run.
-On 8 threads, alone on the machine, a `make signoff SIGNOFF_FLAGS=--record`
-from a clean checkout of commit `7eb00d7` (the flow of `ec5ec5b` with its
-pending list) took 2 h 6 min (7,565 s), with the IR picture and the three
-workload runs, and ended SIGNOFF OPEN (28 passed; open: slack); the 20 figures
-it wrote to `runs/signoff.csv` are the committed ones, byte for byte, and its
-final DEF has MD5 `bc16088f8f78260e6918ab7fe67f6d97`.
-Sign-off's `drc` took 1,859 s of it.
-Earlier clean-checkout runs shared the machine with other runs and took
-longer: `9eb93d9` (flow of `e79ae4b`) 5 h 37 min, SIGNOFF OPEN (slack,
-antenna; `record` passed); `5e1db89` (flow of `c8ae798`) 4 h 43 min, SIGNOFF
-OPEN (slack, electrical, antenna; `record` passed); `b8d6ef6` (flow of
-`28a51f4`) 3 h 53 min, SIGNOFF OPEN; and `28a51f4` 3 h 27 min, SIGNOFF FAIL on
-that commit's stale pending list and record (`runs/release.rst`).
+The closing run's `make signoff THREADS=8 SIGNOFF_FLAGS=--record` took
+2 h 18 min (8,259 s) on 8 threads beside other runs and stopped after sign-off,
+which ended FAIL on `electrical` before that item had a pending row; sign-off
+and the IR steps were then run again on the same build with the present
+pending list (`signoff run` took 40 min 32 s; it ended OPEN, and its `record` check found its figures within 2% of the first run's).
+A clean-checkout `make signoff` of the flow before the repairs (commit
+`7eb00d7`) took 2 h 6 min alone on the machine (`runs/release.rst`).
 
 Other targets: `make bench`, `make place`, `make check`, `make early`,
 `make sources` (sign-off's feed points from the grid), and `make -C flow
@@ -175,10 +165,15 @@ not the better one before it.
 The antenna stage starts from a count of 0, not from the ECO stage's own
 count, so on an ECO route that is not clean it still runs a round; and a
 repair that places a jumper on the detailed route stops the router
-(DRT-1010). Neither happens on the closing flow, whose ECO route is clean and
-whose repair placed diodes only (`runs/closure.rst`).
+(DRT-1010). Neither stopped the closing run: its ECO route was clean, and its
+antenna stage's two rounds (67 nets, then 2, to 0; 121 diodes and 4 jumpers
+on 3 nets) routed clean after each; the second layout stopped on both.
 The ECO stage follows the detailed route, the antenna stage follows the ECO
 stage, and the final stage takes the antenna stage's database.
+The global-route stage removes the setup repair's rebuffer chains with its
+global routes loaded, which stopped the program once (segmentation fault in
+the global router's `removeNet`) on the second layout's netlist; the closing
+run passed it.
 
 ## Tools
 
