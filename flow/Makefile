@@ -26,22 +26,24 @@ PDN_IN := $(BUILD)/5_scan.odb $(call source,flow/pdn.tcl) $(SHARED)
 GPL_IN := $(BUILD)/6_pdn.odb $(call source,flow/global_place.tcl flow/stitch.tcl) $(SDC) $(SHARED)
 DPL_IN := $(BUILD)/7_gpl.odb $(call source,flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(SHARED)
 
-# The routed database that the final stage takes: the antenna stage's, which puts diodes on the ECO stage's clean
-# route with every cell held in place.
-FINAL_SOURCE := 13_antenna
+# The routed database that the final stage takes: the path ECO stage's, which mends the setup and electrical misses
+# left on the antenna stage's route, where diodes were put on the ECO stage's clean route with every cell held.
+FINAL_SOURCE := 14_path_eco
 REPORTS := $(call source,flow/report_timing.tcl flow/report_clocks.tcl)
 CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl) $(REPORTS) $(SDC) $(SHARED)
 GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl) $(REPORTS) $(SDC) $(SHARED)
 DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
 ECO_IN := $(BUILD)/11_drt.odb $(BUILD)/11_drt.spef $(call source,flow/eco.tcl flow/clock_taps.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
 ANTENNA_IN := $(BUILD)/12_eco.odb $(call source,flow/antenna.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
+PATH_ECO_IN := $(BUILD)/13_antenna.odb $(BUILD)/13_antenna.spef \
+  $(call source,flow/path_eco.tcl flow/eco.tcl flow/clock_taps.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
 FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
 GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
 VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC_ALL) $(SHARED)
 VIEW_FILES := $(addprefix $(BUILD)/views/$(TOP),.lef .v _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
 PICTURE_IN := $(BUILD)/final.odb $(call source,flow/picture.py)
 
-.PHONY: all synth floorplan macros pins scan pdn gpl dpl cts grt drt eco antenna final gds views picture check check-floorplan check-flow check-bad ci congestion early clean FORCE
+.PHONY: all synth floorplan macros pins scan pdn gpl dpl cts grt drt eco antenna path_eco final gds views picture check check-floorplan check-flow check-bad ci congestion early clean FORCE
 all: dpl
 
 synth: $(BUILD)/1_synth.v
@@ -57,6 +59,7 @@ grt: $(BUILD)/10_grt.odb
 drt: $(BUILD)/11_drt.odb
 eco: $(BUILD)/12_eco.odb
 antenna: $(BUILD)/13_antenna.odb
+path_eco: $(BUILD)/14_path_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/final.gds $(VIEW_FILES)
@@ -80,6 +83,7 @@ $(BUILD)/10_grt.sum: $(GRT_IN)
 $(BUILD)/11_drt.sum: $(DRT_IN)
 $(BUILD)/12_eco.sum: $(ECO_IN)
 $(BUILD)/13_antenna.sum: $(ANTENNA_IN)
+$(BUILD)/14_path_eco.sum: $(PATH_ECO_IN)
 $(BUILD)/final.sum: $(FINAL_IN)
 $(BUILD)/gds.sum: $(GDS_IN)
 $(BUILD)/views.sum: $(VIEWS_IN)
@@ -88,8 +92,9 @@ $(BUILD)/picture.sum: $(PICTURE_IN)
 $(BUILD)/1_synth.v $(BUILD)/1_synth.scan_exclude &: $(BUILD)/1_synth.sum
 	cd $(ROOT) && RTL_FILES="$(RTL_FILES)" $(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl
 
-# the detailed-route stage writes its parasitics beside its database
+# the detailed-route and antenna stages write their parasitics beside their databases
 $(BUILD)/11_drt.spef: $(BUILD)/11_drt.odb ;
+$(BUILD)/13_antenna.spef: $(BUILD)/13_antenna.odb ;
 
 $(BUILD)/%.odb: $(BUILD)/%.sum
 	cd $(ROOT) && $(OPENROAD) -log $(BUILD)/$*.log flow/$(STAGE_$*).tcl
@@ -106,6 +111,7 @@ STAGE_10_grt := global_route
 STAGE_11_drt := detail_route
 STAGE_12_eco := eco
 STAGE_13_antenna := antenna
+STAGE_14_path_eco := path_eco
 STAGE_final := final
 
 $(BUILD)/final.odb: export FINAL_SOURCE := $(FINAL_SOURCE)
