@@ -10,8 +10,7 @@ function in the specification; this manual gives what the chip needs to place,
 power, clock, constrain and test the block.
 
 The block is not signed off.
-Every figure below comes from the closing run, RTL and flow of commit
-``9c0c31f``, whose database the flow builds in ``build/flow`` on the outline of
+Every figure below comes from the closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``, whose database the flow builds in ``build/flow`` on the outline of
 the specification, section Physical outline (run record *Second pass on the
 port repairs*, section Closing run).
 In that flow the detailed route uses TopMetal1 tracks at the legal wire
@@ -23,6 +22,11 @@ The antenna stage then places diodes on the ECO stage's clean route, with
 every other cell locked in place, and the design is routed again.
 In the closing run its two rounds placed 107 and 2 diodes, and the route came
 clean after each round (``build/flow/13_antenna.log``).
+The path ECO stage then mends, on the antenna stage's extraction, the setup
+misses and the slew misses left on that route: it sizes up cells on the worst
+paths, puts buffers beside weak cells that drive long wires and beside slow
+loads, routes the touched nets again and puts diodes on new antenna misses
+(``build/flow/14_path_eco.log``).
 Each table names the file or make target it was read from.
 Release 1.0 (run record *Release 1.0*) came from commit ``28a51f4``, whose
 final stage takes the detailed route directly and whose RTL predates the port
@@ -70,7 +74,7 @@ derived in the specification, section Physical outline.
 Origin is the die's south-west corner.
 
 Outline from ``build/flow/2_floorplan.rpt``, pin spans from the pin boxes of
-``build/flow/final.def`` (closing run, RTL and flow of commit ``9c0c31f``):
+``build/flow/final.def`` (closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``):
 
 ===================================== ==========================================
 Item                                  Value
@@ -142,8 +146,7 @@ The chip is expected to:
 * keep its own drop up to the feed points within the share of the IR limit that
   is left to it (see Power and IR).
 
-Feed points from ``build/flow/6_pdn.rpt`` (closing run, RTL and flow of
-commit ``9c0c31f``), every pin 2.2 um wide:
+Feed points from ``build/flow/6_pdn.rpt`` (closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``), every pin 2.2 um wide:
 
 ===== ====== ================================================ =====================
 Rail  Edge   x of the pin centres (um)                        y (um)
@@ -176,14 +179,13 @@ same values.
 
 Insertion delay at the rising edge, from ``report_clock_latency`` in
 ``build/flow/views/flat_slow.log`` and ``flat_fast.log``, written by
-``make -C flow check-views`` (closing run, RTL and flow of commit
-``9c0c31f``):
+``make -C flow check-views`` (closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``):
 
 =========== ======================== ========================
 Clock       Slow, min to max (ns)    Fast, min to max (ns)
 =========== ======================== ========================
-``clk_pix`` 3.956 to 6.344           1.744 to 2.639
-``pclk``    1.338 to 1.616           0.594 to 0.703
+``clk_pix`` 3.956 to 6.334           1.744 to 2.636
+``pclk``    1.338 to 1.619           0.594 to 0.704
 ``tck``     0.927 to 1.189           0.414 to 0.521
 =========== ======================== ========================
 
@@ -306,21 +308,21 @@ database with each input and output at 0 ns against its clock at the pin, no
 on-chip variation and the loads above.
 They are read from ``build/flow/views/flat_slow.timing`` and
 ``flat_fast.timing``, written by ``make -C flow check-views`` (closing run,
-RTL and flow of commit ``9c0c31f``):
+RTL of commit ``9c0c31f`` and flow of ``1069a86``):
 
 =================================== ========= ================ ================
 Ports                               Clock     Slow (ns)        Fast (ns)
 =================================== ========= ================ ================
-``in_*`` setup / hold               clk_pix   -3.029 / 4.020   -1.480 / 1.877
-APB inputs setup / hold             pclk      6.675 / 0.941    2.112 / 0.443
-``tms``, ``tdi`` setup / hold       tck       1.694 / 0.426    0.536 / 0.222
-``scan_in[6:0]`` setup / hold       clk_pix   -3.288 / 4.488   -1.632 / 1.938
+``in_*`` setup / hold               clk_pix   -3.038 / 4.028   -1.482 / 1.880
+APB inputs setup / hold             pclk      6.677 / 0.941    2.115 / 0.443
+``tms``, ``tdi`` setup / hold       tck       1.689 / 0.426    0.534 / 0.222
+``scan_in[6:0]`` setup / hold       clk_pix   -3.287 / 4.487   -1.632 / 1.937
 ``scan_in[7]`` setup / hold         pclk      -0.170 / 0.284   -0.160 / 0.209
 ``out_*`` clock to output           clk_pix   5.770 to 6.130   2.528 to 2.652
 APB outputs clock to output         pclk      2.387 to 2.812   0.998 to 1.160
 ``tdo`` clock to output             tck       1.525 to 1.568   0.657 to 0.672
-``scan_out[6:0]`` clock to output   clk_pix   6.605 to 7.465   2.865 to 3.118
-``scan_out[7]`` clock to output     pclk      2.840 to 3.008   1.143 to 1.201
+``scan_out[6:0]`` clock to output   clk_pix   6.604 to 7.463   2.864 to 3.118
+``scan_out[7]`` clock to output     pclk      2.840 to 3.009   1.143 to 1.201
 =================================== ========= ================ ================
 
 A positive setup is the time the data must arrive ahead of the clock edge at
@@ -345,14 +347,13 @@ With the constraints' 5% derates, flat timing asks more than the models give.
 The chip must allow for this margin at the block's ports or time the block flat
 from its netlist, parasitics and constraints.
 The margins are printed by ``make -C flow check-views`` in
-``build/flow/views/flat_slow.log`` and ``flat_fast.log`` (closing run, RTL and
-flow of commit ``9c0c31f``):
+``build/flow/views/flat_slow.log`` and ``flat_fast.log`` (closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``):
 
 ============================= ================== ==================
 Figure                        Slow               Fast
 ============================= ================== ==================
-input setup                   0.458 ns           0.165 ns
-input hold                    0.364 ns           0.156 ns
+input setup                   0.459 ns           0.163 ns
+input hold                    0.365 ns           0.157 ns
 clock to output, latest       0.373 ns later     0.156 ns later
 clock to output, earliest     0.361 ns earlier   0.153 ns earlier
 ============================= ================== ==================
@@ -413,8 +414,7 @@ test, so RUN is written 0 and then 1 to request another.
 A test takes 10 x 512 access cycles of ``clk_pix``.
 On the closing netlist DONE read 1 over the TAP 5,387 ``clk_pix`` cycles after
 RUN was written, with ``A_BIST_EN`` high for 5,122 cycles and no fail flag set
-(``make -C verify mbist``, ``build/own/final/mbist.log``, closing run, RTL and
-flow of commit ``9c0c31f``).
+(``make -C verify mbist``, ``build/own/final/mbist.log``, closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``).
 Writing RUN 0 or asserting ``trst_n`` during a test aborts it with DONE at 0.
 
 
@@ -431,7 +431,7 @@ Outside test, ``scan_out`` shows the last flip-flop of each chain and toggles
 with the function.
 
 Chains from ``build/flow/7_gpl.chains``, the list that global placement writes
-as it stitches them (closing run, RTL and flow of commit ``9c0c31f``):
+as it stitches them (closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``):
 
 ====== ========= ============ ============= ==============
 Chain  Clock     Flip-flops   Scan-in port  Scan-out port
@@ -458,7 +458,7 @@ Every figure rests on the SRAM's Liberty energies and, for IR, on its abstract,
 so all are estimates.
 
 The three workloads ran with their own activity and the extracted parasitics
-of the closing database (closing run, RTL and flow of commit ``9c0c31f``).
+of the closing database (closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``).
 The own check (``make -C verify power``) runs 1,000 cycles of each workload on
 the closing netlist and charges every macro clock edge at the Liberty's energy
 for its state of ``A_MEN``, ``A_WEN`` and ``A_REN``.
@@ -482,7 +482,7 @@ Workload                Own check    Macros (mW)  Clock (mW)   Sign-off run
 ======================= ============ ============ ============ =============
 full rate               141.6        69.0         32.4         153.95
 quarter rate (binned)   50.0         17.6         17.3         33.19
-idle (clock running)    2.7          0.005        2.4          2.65
+idle (clock running)    2.7          0.005        2.4          2.66
 ======================= ============ ============ ============ =============
 
 In the own check, quarter-rate power is 35.3% of full load (at most 40%), and
@@ -497,8 +497,8 @@ Run                             Power (mW) VDD drop         VSS drop         Lim
 =============================== ========== ================ ================ ======
 ``test=workload``               153.95     1.19% (14.30 mV) 1.13% (13.60 mV) 1.6%
 ``test=quarter``                33.19      0.35% (4.18 mV)  0.36% (4.34 mV)  1.6%
-``test=idle``                   2.65       0.06% (0.73 mV)  0.07% (0.87 mV)  1.6%
-1.25 times the sustained stream 200.96     1.555%           1.480%           2%
+``test=idle``                   2.66       0.06% (0.73 mV)  0.07% (0.87 mV)  1.6%
+1.25 times the sustained stream 200.97     1.555%           1.480%           2%
 =============================== ========== ================ ================ ======
 
 Sign-off's ``ir`` check holds each run to 1.6% at that run's own power, which
@@ -512,7 +512,7 @@ the own check's 141.62 mW.
 ``make ir-target-bad`` gives the check a VDD drop of 1.7% in the workload's run,
 which scales to 2.22%, and the check refused it.
 The worst drop at full rate lies in the central band north of bank 5's row,
-at (2,010.44, 869.08) um on VDD and (2,069.28, 910.98) um on VSS.
+at (2,010.44, 869.08) um on VDD and (2,068.28, 911.19) um on VSS.
 The chip's drop up to the feed points adds to the block's, and at the target
 power the block leaves 0.44% on VDD and 0.52% on VSS of the specification's
 2%.
@@ -523,10 +523,10 @@ Open items
 
 The block is not signed off.
 Sign-off of the closing run (``build/signoff/nishio_bnr/report.json``) ended
-SIGNOFF OPEN with 27 checks passed and two open: setup in ``func`` at the slow
-corner, -1.017 ns at 13 of 13,097 endpoints, and electrical, with a slew of
-0.597 ns (at most 0.5952 ns) at ``A_DIN[16]`` of line buffer 3 at the slow
-corner.
+SIGNOFF OPEN with 28 checks passed and one open: setup in ``func`` at the
+slow corner, -0.484 ns at 2 of 13,097 endpoints, the enables of the line store
+gate and the root clock gate.
+Both are inside the block; no port path misses.
 The README and the list in ``signoff/pending`` give the open items, each with
 its figure.
 Beyond them, the views have these limits:

@@ -428,7 +428,7 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - not run
      - --
      - ``second_pass.rst``
-   * - closing run: second pass, TopMetal1 tracks at 3.28 um in the detailed route
+   * - second pass, TopMetal1 tracks at 3.28 um in the detailed route (the closing run's stages up to the antenna stage)
      - RTL and flow of ``9c0c31f`` (``make signoff`` on 8 threads, from the detailed route on)
      - views, picture, own checks, sign-off with ``--record``, workload IR, IR target
      - -0.305 at global route; -0.997 on the ECO route; -1.017 sign-off
@@ -448,3 +448,23 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 0 router violations; 15 fanout buffers driving up to 0.70 pF
      - --
      - ``second_pass.rst``
+   * - path ECO stage, sizing kept for any gain (trial)
+     - ``1069a86`` without its 50 ps rule, on the antenna database of ``9c0c31f``
+     - path ECO stage
+     - -0.643 on the stage's extraction
+     - -1.109
+     - +0.059 fast, +0.061 slow
+     - 0
+     - 0 router violations, 2 antenna nets repaired; no slew or capacitance miss
+     - --
+     - ``second_pass.rst``
+   * - closing run: path ECO stage after the antenna stage
+     - RTL of ``9c0c31f``, flow of ``1069a86``, pending list of ``a18638e`` (``make signoff`` on 8 threads, from the path ECO stage on)
+     - views, picture, own checks, sign-off with ``--record``, workload IR, IR target
+     - -0.484 on the stage's extraction and at sign-off
+     - -0.920 sign-off
+     - met sign-off (+0.059 fast, +0.061 slow)
+     - 0
+     - 0 router violations, 1 antenna net repaired (9 diodes), DRC and LVS clean, no electrical miss
+     - 884,525 um2 of cells, 56.6% utilization
+     - ``second_pass.rst``, ``signoff.csv``

@@ -110,12 +110,12 @@ Layouts
      - -3.298 ns before repair
      - not run
      - stopped: crossings went round the macro rows
-   * - closing run, TopMetal1 tracks at 3.28 um in the detailed route
+   * - TopMetal1 tracks at 3.28 um in the detailed route
      - ``9c0c31f``
      - as above
      - -0.305 ns
      - 11 violations, clean after the ECO stage
-     - SIGNOFF OPEN, slack and electrical
+     - SIGNOFF OPEN, slack and electrical; the closing run's stages up to the antenna stage
 
 The shorts lay over bank 5, where bank 7's clock, the table write data and
 repair buffers' nets cross the inner macro row on TopMetal1 at x 2150 um, and
@@ -134,60 +134,6 @@ The ECO stage's last report line, a quoted string continued over two lines at
 the top level, stopped the first layout after it had routed (STA-0341); it is
 one line now.
 
-Closing run
------------
-
-``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from the detailed route on
-(the stages before it were copied from the second layout's build, whose flow
-is the same up to there) ended SIGNOFF OPEN: 27 checks passed, and ``slack``
-and ``electrical`` are open.
-Routing, antenna, DRC and LVS pass, and ``power`` passed with nothing under
-its former 'tool:' row, which is removed.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Layout of ``86b2729``
-     - Closing run
-   * - setup, slow corner
-     - -0.606 ns, 22 endpoints
-     - -1.017 ns, 13 endpoints
-   * - hold
-     - +0.042 ns
-     - +0.059 ns
-   * - electrical
-     - fanout 16, ``A_REN`` 0.629 ns
-     - ``A_DIN[16]`` of line buffer 3 at 0.597 ns (limit 0.5952)
-   * - synthesized cells
-     - 42,031
-     - 42,137
-   * - sign-off power, workload window
-     - 154.7 mW
-     - 153.9 mW
-   * - IR drop at that power, VDD / VSS
-     - 1.216% / 1.155%
-     - 1.191% / 1.133%
-   * - IR target, 1.25 times the stream
-     - 1.587% / 1.508%
-     - 1.555% / 1.480% at 200.96 mW
-   * - own power, full rate
-     - 142.1 mW
-     - 141.6 mW
-   * - quarter rate, idle cells
-     - 35.4%, 3.3%
-     - 35.3%, 3.6%
-
-The worst setup path is the root gate's enable from a lane register whose
-gated clock arrives 4.7 ns after the root gate's, through the lanes' busy OR,
-with a nor4_2 driving 74 fF at 1.03 ns of slew; the ECO stage sizes without
-new buffers.
-Global route read -0.305 ns on the same netlist.
-The slew miss is at a line buffer's data input, under the limit at the ECO
-stage's last extraction, with the antenna stage's diodes added after it.
-Both items stay open under their rows, so setup is worse than the -0.606 ns
-listed before.
-
 Repair after the antenna stage
 ------------------------------
 
@@ -203,14 +149,150 @@ database was not taken further.
 A first version extracted in its own session, and the router refused the
 diagonal patches that this left on pin wires (DRT-1010).
 
+Path ECO stage
+--------------
+
+``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` on the layout of
+``9c0c31f`` (table above), from the detailed route on, ended SIGNOFF OPEN with
+27 checks passed: setup at -1.017 ns on 13 endpoints after the antenna stage,
+and one slew over its limit, at a line buffer's data input that was under it
+at the ECO stage's last extraction and got the antenna stage's diodes after
+it; ``power`` passed with nothing under its former 'tool:' row, which was
+removed.
+A stage after the antenna stage (``flow/path_eco.tcl``, ``1069a86``) now
+works on the antenna stage's route and SPEF, read at sign-off's corner
+scaling, where it read the same -1.017 ns as sign-off.
+For each of the 25 endpoints under 0.1 ns it mends the worst path's data
+stage with the largest slew and times the path again: the next stronger cell,
+or, for a cell with no stronger one and a slew of 0.4 ns or more, a buf_4
+beside its output pin.
+Sessions of the stage that stopped before routing showed two faults, mended
+before the first routed trial: ``insert_buffer -net`` leaves the extracted
+wire on the loads' net and the extraction's reduced load on the driver, so
+each buffer was judged 0.1 to 0.35 ns worse than before it (both of its nets
+are now estimated from their pins' places, ``est::estimate_parasitic_net``,
+before the next edit); and the ECO stage's fanout split counted the antenna
+diodes as loads and put 15 buffers on nets of 8 cells or fewer (the stage
+leaves fanout alone).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Routed trial
+     - Edits
+     - After routing (stage's own extraction)
+   * - sizing kept for any gain
+     - 8 buffers, 11 sizings, 1 buffer beside the slow load
+     - -0.643 ns on 4 endpoints, route clean, 2 antenna nets
+   * - sizing kept only for a gain of 50 ps (closing run)
+     - 8 buffers, 6 sizings, 1 buffer beside the slow load
+     - -0.484 ns on 2 endpoints, route clean, 1 antenna net (9 diodes)
+
+In the first routed trial an a21o_1 on the line store gate's enable path, sized to
+a21o_2 for a predicted 42 ps, came out 117 ps slower once its input net was
+routed again and got diodes, and the line store gate's enable ended 0.11 ns
+worse than before the stage; a sizing is now taken back unless it gains
+50 ps.
+In the closing run the root gate's enable went from -1.017 to -0.436 ns by a
+buf_4 beside the nor4_2 and two sizings, the BIST data inputs of bank 3 from
+-0.286 ns to met by three sizings in their buffer tree, and the normalizer and
+line buffer 0 address paths to met by buffers.
+No edit on the line store gate's enable gained 50 ps, so it stays as it was.
+The slow data input of line buffer 3 got a buf_8 beside it.
+The stage's hold check found no miss after the edits.
+
+Closing run
+-----------
+
+The closing run is the layout of ``9c0c31f`` taken on by the path ECO stage of
+``1069a86``: ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from the path
+ECO stage on, with the stages before it from the layout of ``9c0c31f``, whose
+flow is the same up to there.
+Its first sign-off ended with ``electrical`` failed on one item only: nothing
+failed under the pending row for electrical, which the check names as one to
+remove.
+That run was stopped, the pending list was rewritten (``a18638e``: the
+electrical row removed, the slack row given the new figures), and ``make
+signoff`` was run again on the same build.
+It ended SIGNOFF OPEN: 28 checks passed, and only ``slack`` is open.
+Routing, antenna, DRC, LVS, electrical and power pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Layout of ``86b2729``
+     - Layout of ``9c0c31f``
+     - Closing run
+   * - setup, slow corner
+     - -0.606 ns, 22 endpoints
+     - -1.017 ns, 13 endpoints
+     - -0.484 ns, 2 endpoints
+   * - hold
+     - +0.042 ns
+     - +0.059 ns
+     - +0.059 ns
+   * - ``shift`` setup, slow corner
+     - --
+     - +1.479 ns
+     - +1.590 ns
+   * - electrical
+     - fanout 16, ``A_REN`` 0.629 ns
+     - ``A_DIN[16]`` of line buffer 3 at 0.597 ns (limit 0.5952)
+     - met; worst slew 0.573 ns at ``A_DIN[50]`` of bank 1
+   * - synthesized cells
+     - 42,031
+     - 42,137
+     - 42,137
+   * - cell area
+     - 886,443 um2
+     - 884,313 um2
+     - 884,525 um2
+   * - sign-off power, workload window
+     - 154.7 mW
+     - 153.9 mW
+     - 153.9 mW
+   * - IR drop at that power, VDD / VSS
+     - 1.216% / 1.155%
+     - 1.191% / 1.133%
+     - 1.191% / 1.133%
+   * - IR target, 1.25 times the stream
+     - 1.587% / 1.508%
+     - 1.555% / 1.480% at 200.96 mW
+     - 1.555% / 1.480% at 200.97 mW
+   * - own power, full rate
+     - 142.1 mW
+     - 141.6 mW
+     - 141.6 mW
+   * - quarter rate, idle cells
+     - 35.4%, 3.3%
+     - 35.3%, 3.6%
+     - 35.3%, 3.6%
+
+The worst setup path is the line store gate's enable, launched by the update
+request's synchronizer, whose clock arrives 4.1 ns after the gate's, through 17
+cells; the root gate's enable follows at -0.436 ns.
+Both stay open under the slack row, at a slack better than the -0.606 ns of
+the layout of ``86b2729``.
+
 Not run or left open
 --------------------
 
-Setup is worse than before the pass, and one slew is over its limit, both
-under their rows in the pending list.
+Setup misses by 0.484 ns on 2 endpoints, under its row in the pending list;
+the line store gate's enable found no sizing that gained 50 ps, and neither
+gate enable was given an earlier clock or a register of its own in this pass.
+The path ECO stage judges its edits at the slow corner in ``func`` alone and
+checks hold only at the fast corner before its hold repair; sign-off's hold
+and ``shift`` checks passed on its result.
+Its buffers' wires are estimated from their pins' places until the stage's
+own extraction, and its edits are judged one endpoint at a time, so a later
+endpoint's edit can take slack from an earlier one; the stage's own
+extraction and sign-off are the figures that count.
 Metastability of single bits is not simulated.
 The new survivor among the control mutants (RUN held at 1 in the new DONE
 clear) is not met by a test; by reasoning it changes nothing, since DONE is
 already 0 in the idle state whenever RUN is low, but no proof was run.
 The antenna stage still keeps the ECO stage's database when its own route is
-not clean, and a router call that raises the count still leaves its route.
+not clean, and a router call that raises the count still leaves its route;
+the path ECO stage has no fallback when its route is not clean, which sign-off
+would then count.

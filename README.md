@@ -14,8 +14,8 @@ buffers hold the window's lines; a TAP runs memory BIST on all twelve macros.
 ![routed layout](runs/layout.png)
 
 The picture shows the cells and macros of the closing run's routed design
-(drawn by `flow/picture.py` from the final DEF of the RTL and flow of commit
-`9c0c31f`): a 2:1 die with four rows of
+(drawn by `flow/picture.py` from the final DEF of the RTL of commit `9c0c31f`
+and the flow of commit `1069a86`): a 2:1 die with four rows of
 three SRAM macros, the lanes and crossbar in the central band with the pixel
 stream entering at mid-height on the west edge, the registers of the outer
 macros in the channels between the rows, and the normalizer, APB slave, TAP
@@ -24,17 +24,17 @@ and MBIST at the east end.
 ## Targets and results
 
 Figures name the run that made them.
-"Closing run" is the layout of the RTL and flow of commit `9c0c31f`, which
-holds the second pass on the port repairs, built by
-`make signoff THREADS=8 SIGNOFF_FLAGS=--record` (`runs/second_pass.rst`); its
-figures are in `runs/signoff.csv`.
-Its stages up to global route were copied from the build of an earlier layout
-whose flow is the same up to there.
-Later commits change the pending list, the documents and the records, not the
-RTL, the bench, the constraints or the flow.
-The pending list was rewritten after that run, and `signoff run --only
-slack,electrical,power` on the same build with it ended with `slack` and
-`electrical` open under their rows and `power` passed.
+"Closing run" is the layout of the RTL of commit `9c0c31f`, which holds the
+second pass on the port repairs, and the flow of commit `1069a86`, which adds
+the path ECO stage, built by `make signoff THREADS=8 SIGNOFF_FLAGS=--record`
+with the pending list of `a18638e` (`runs/second_pass.rst`); its figures are
+in `runs/signoff.csv`.
+Its stages up to the antenna stage were copied from the build of the layout of
+`9c0c31f`, whose flow is the same up to there, and whose own stages up to
+global route came from the build of an earlier layout with the same flow up to
+there.
+Later commits change the documents and the records, not the RTL, the bench,
+the constraints, the flow or the pending list.
 "Own checks" are `make verify verify-bad` of the closing run.
 The block is flat, so sign-off's timing is its flat timing.
 
@@ -50,23 +50,23 @@ The block is flat, so sign-off's timing is its flat timing.
 | equivalence | routed netlist equals synthesis and RTL | pass | closing run `equiv`, `rtl` |
 | constraints, crossings, structure, exceptions | as the specification | pass | closing run |
 | outline | 2:1 die, 5.095 to 5.150 mm2 | 3,205.44 x 1,602.72 um, 5.137 mm2 | closing run `size`, `goals` |
-| setup, `func`, slow corner | slack at least 0 | -1.017 ns on 13 of 13,097 endpoints: the root gate's enable from a lane register, the line store gate's enable, the BIST data inputs of bank 3 (pending) | closing run `slack` |
+| setup, `func`, slow corner | slack at least 0 | -0.484 ns on 2 of 13,097 endpoints: the line store gate's enable from the update request's synchronizer, and the root gate's enable from a lane register (-0.436 ns) (pending) | closing run `slack` |
 | hold, both modes | slack at least 0 | met at every corner (+0.059 ns at the fast corner, +0.061 ns at the slow) | closing run `slack` |
-| `shift` mode setup, recovery, removal | slack at least 0 | met (setup +1.479 ns at the slow corner, hold as in `func`) | closing run `slack` |
+| `shift` mode setup, recovery, removal | slack at least 0 | met (setup +1.590 ns at the slow corner, hold as in `func`) | closing run `slack` |
 | clocks | slew 150 ps at typical, port registers within the window | met | closing run `clocks` |
-| electrical | Liberty and SDC limits | one pin at the slow corner: 0.597 ns slew (limit 0.5952) at `A_DIN[16]` of line buffer 3 (pending); no fanout miss | closing run `electrical` |
-| routing | no router violation, no open or short | clean (11 router violations after the detailed route, none after the ECO stage) | closing run `routing` |
+| electrical | Liberty and SDC limits | met at every corner in both modes; worst slew 0.573 ns (limit 0.5952) at `A_DIN[50]` of bank 1, worst macro output load 63.4 fF (limit 64) | closing run `electrical` |
+| routing | no router violation, no open or short | clean (11 router violations after the detailed route, none after the ECO stage, none after the path ECO stage) | closing run `routing` |
 | antennas | none | none | closing run `antenna` |
 | DRC | no marker | clean; density not checked by sign-off | closing run `drc` |
 | LVS | clean | clean | closing run `lvs` |
-| IR drop | 2% per rail at 1.25 times the sustained stream (locked: 1.6% at the workload's power) | 1.555% VDD, 1.480% VSS at 1.25 times the sustained stream (200.96 mW), met; sign-off at the window's power 1.191% (14.3 mV) VDD, 1.133% VSS; quarter rate 0.35% VDD and 0.36% VSS, idle 0.06% and 0.07% | closing run `ir`, `make ir-target`; `make workloads-ir` |
+| IR drop | 2% per rail at 1.25 times the sustained stream (locked: 1.6% at the workload's power) | 1.555% VDD, 1.480% VSS at 1.25 times the sustained stream (200.97 mW), met; sign-off at the window's power 1.191% (14.3 mV) VDD, 1.133% VSS; quarter rate 0.35% VDD and 0.36% VSS, idle 0.06% and 0.07% | closing run `ir`, `make ir-target`; `make workloads-ir` |
 | power, full rate | -- | 141.6 mW own check (sustained stream, 69.0 mW macros), 153.9 mW sign-off (four line periods of the stream) | own checks, closing run `power` |
 | flops behind clock gates | at least 90% | 98.3% | own checks, routed netlist |
 | idle cell power | at most 15% of full load | 3.6% | own checks, routed netlist, extracted parasitics |
 | quarter-rate power | at most 40% of full load | 35.3% | own checks, routed netlist, extracted parasitics |
 | macro enables | no macro enabled without an access | none at full and quarter rate | own checks |
 | MBIST, scan, reset on the routed netlist | MBIST passes and fails on a fault, a failed memory reads failed after `rst_pix_n`; chains at their length; no unknown output | MBIST DONE after 5,387 cycles, no fail flag, faulty model flagged (0x400) and still shown with DONE at captures 20 and 70 ns after `rst_pix_n`; 4 x 729, 3 x 730 and 1 x 471 flops; no output unknown after reset | own checks |
-| timing models | within 20 ps (50 ps clock to output) of flat timing | within 2.0 ps at both corners, 264 figures each; a spoiled model refused | `make -C flow check-views check-views-bad` in the closing run |
+| timing models | within 20 ps (50 ps clock to output) of flat timing | within 1.7 ps at both corners, 264 figures each; a spoiled model refused | `make -C flow check-views check-views-bad` in the closing run |
 | utilization | 53% at the outline | 56.6% of the core after tree, repair and hold buffers | own checks |
 
 ## Status
@@ -90,27 +90,25 @@ netlists:
   domain now notes that a test has taken the TAP's kept rise of RUN;
 - the layout failed the electrical check on a tree root with fanout 16 and
   one `A_REN` slew; the flow now splits clock drivers over 8 loads after the
-  tree and repairs fanout and slew at the load in its ECO stage, and the
-  closing layout has no fanout miss and meets the limit at every `A_REN`, but
-  one other slew, from diodes placed after that repair, is over it (below).
+  tree and repairs fanout and slew at the load in its ECO stage, and a path
+  ECO stage after the antenna stage repairs the slew that the diodes add
+  (flow of `1069a86`); sign-off's `electrical` check passes on the closing
+  layout.
 
-The closing run's sign-off ended SIGNOFF OPEN: 27 checks passed, and `slack`
-and `electrical` are open under their rows in `signoff/pending`:
+The closing run's sign-off ended SIGNOFF OPEN: 28 checks passed, and only
+`slack` is open, under its row in `signoff/pending`:
 
-- setup in `func` at the slow corner, -1.017 ns on 13 of 13,097 endpoints:
-  the root gate's enable from a lane register whose gated clock arrives 4.7 ns
-  after the root gate's, the line store gate's enable, and the BIST data
-  inputs of bank 3. This is worse than the -0.606 ns of the layout of
-  `86b2729`. Global route read -0.305 ns on the same netlist; the detailed
-  route lengthened wires over the macro rows, and the ECO stage sizes without
-  new buffers;
-- electrical, one pin: 0.597 ns of slew against 0.5952 ns at `A_DIN[16]` of
-  line buffer 3 at the slow corner, from the antenna stage's diodes, which no
-  later stage repairs.
+- setup in `func` at the slow corner, -0.484 ns on 2 of 13,097 endpoints:
+  the line store gate's enable, launched by the update request's synchronizer
+  (-0.484 ns), and the root gate's enable, launched by a lane register whose
+  gated clock arrives 4.7 ns after the root gate's (-0.436 ns). The layout of
+  `9c0c31f` read -1.017 ns on 13 endpoints after the antenna stage; the path
+  ECO stage took it to -0.484 ns by 8 buffers beside weak drivers of long
+  wires and 6 sizings, and found no sizing on the line store gate's path that
+  gained 50 ps. The layout of `86b2729`, before this pass, read -0.606 ns.
 
-Sign-off's power check now passes with nothing under its former 'tool:' row
-(the macros' clock energy), so the row is removed; the own edge count
-(`make -C verify power`) is still run beside it.
+Sign-off's power check passes, and the own edge count (`make -C verify
+power`) is run beside it.
 
 The route came clean only with TopMetal1 tracks at their legal pitch in the
 detailed route: at the 2.28 um tracks the router could use every other one,
@@ -136,8 +134,7 @@ It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 the RTL, the flow through detailed placement with its checks and their eight
 bad-input cases, and `signoff run --early` on the placed database.
 A rehearsal of `.ci/run` with `THREADS=4` on a clean clone of commit
-`5cb75bf`, with an empty HOME, passed in 14 min 23 s beside sign-off's
-workload IR runs.
+`1069a86`, with an empty HOME, passed in 13 min 18 s beside the closing run.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
@@ -149,16 +146,18 @@ PASS or OPEN, the IR drop picture, sign-off's power and IR run for each of the
 three workloads, and the IR target check with its bad input
 (`make ir-picture workloads-ir ir-target ir-target-bad`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run.
-The closing run's `make signoff THREADS=8 SIGNOFF_FLAGS=--record`, from the
-detailed route on, took 1 h 41 min beside other runs.
+In the closing run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built the
+path ECO stage in 13 min and was then stopped by hand in sign-off, to rewrite
+the pending list; run again on the same build, it took 53 min (the views,
+own checks, sign-off and the workload IR runs) beside the CI rehearsal.
 A clean-checkout `make signoff` of the flow before the repairs (commit
 `7eb00d7`) took 2 h 6 min alone on the machine (`runs/release.rst`).
 
 Other targets: `make bench`, `make place`, `make check`, `make early`,
 `make sources` (sign-off's feed points from the grid), and `make -C flow
 <stage>` for one stage of the flow (`synth`, `floorplan`, `macros`, `pins`,
-`scan`, `pdn`, `gpl`, `dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`, `final`,
-`gds`, `views`, `picture`).
+`scan`, `pdn`, `gpl`, `dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`,
+`path_eco`, `final`, `gds`, `views`, `picture`).
 A stage reruns when the content of one of its inputs changes, or when its
 stamp is newer than its database.
 The router's passes are capped: eight in the detailed-route stage, then up to
@@ -173,10 +172,17 @@ repair that places a jumper on the detailed route stops the router
 antenna stage's rounds (51 nets, then 2, to 0; 107 and 2 diodes) routed clean
 after each.
 The ECO stage's second round runs whenever slew, capacitance or fanout misses
-are left, and nets still named in its last router report are routed afresh;
-the diodes that the antenna stage adds after it are not repaired for slew.
-The ECO stage follows the detailed route, the antenna stage follows the ECO
-stage, and the final stage takes the antenna stage's database.
+are left, and nets still named in its last router report are routed afresh.
+The path ECO stage then works on the antenna stage's route and extraction:
+for each endpoint under 0.1 ns it mends the worst path's data stage with the
+largest slew, by the next stronger cell when that gains at least 50 ps, or by
+a buffer beside the output of a cell that has no stronger one and a slew of
+0.4 ns or more; it repairs slew and capacitance misses that the diodes left,
+routes only the changed cells' nets again, and puts diodes on any new antenna
+miss with every cell locked.
+The ECO stage follows the detailed route, the antenna stage the ECO stage and
+the path ECO stage the antenna stage, and the final stage takes the path ECO
+stage's database.
 The global-route stage removes the setup repair's rebuffer chains with its
 global routes loaded, which stopped the program once (segmentation fault in
 the global router's `removeNet`) on the second layout's netlist; the closing
