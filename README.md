@@ -133,8 +133,9 @@ The test command, which CI runs through `.ci/run`:
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 the RTL, the flow through detailed placement with its checks and their eight
 bad-input cases, and `signoff run --early` on the placed database.
-A rehearsal of `.ci/run` with `THREADS=4` on a clean clone of commit
-`1069a86`, with an empty HOME, passed in 13 min 18 s beside the closing run.
+Rehearsals of `.ci/run` with `THREADS=4` on clean clones, with an empty HOME,
+passed on commit `1069a86` in 13 min 18 s beside the closing run, and on
+`34f743d`, which records that run, in 13 min 38 s.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
