@@ -16,7 +16,7 @@ place:
 	$(MAKE) -C flow dpl
 
 check:
-	$(MAKE) -C flow check check-bad
+	$(MAKE) -C flow check check-bad antenna-gds-bad
 
 early: place
 	$(SIGNOFF) --early build/flow/8_dpl.odb --out build/signoff/early
@@ -32,12 +32,13 @@ ci: mutants check early
 
 # The whole flow from the RTL to the GDS and its hand-off views with their model check and its bad input, the
 # project's own checks on the routed database with their bad inputs, then every sign-off check (SIGNOFF_FLAGS=--record
-# renews runs/signoff.csv).
+# renews runs/signoff.csv), the IR runs, and last the antenna rule on the GDS with its bad input.
 signoff:
 	$(MAKE) -C flow gds views picture check-views check-views-bad
 	$(MAKE) -C verify all bad
 	$(SIGNOFF) $(SIGNOFF_FLAGS)
 	$(MAKE) ir-picture workloads-ir ir-target ir-target-bad
+	$(MAKE) -C flow antenna-gds antenna-gds-bad
 
 # sign-off's feed points, from the supply pins that the grid stage placed
 sources:

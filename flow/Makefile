@@ -24,20 +24,20 @@ PINS_IN := $(BUILD)/3_macros.odb $(call source,flow/pins.tcl) $(SHARED)
 SCAN_IN := $(BUILD)/4_pins.odb $(BUILD)/1_synth.scan_exclude $(call source,flow/scan.tcl) $(SHARED)
 PDN_IN := $(BUILD)/5_scan.odb $(call source,flow/pdn.tcl) $(SHARED)
 GPL_IN := $(BUILD)/6_pdn.odb $(call source,flow/global_place.tcl flow/stitch.tcl) $(SDC) $(SHARED)
-DPL_IN := $(BUILD)/7_gpl.odb $(call source,flow/detail_place.tcl flow/report_timing.tcl) $(SDC) $(SHARED)
+DPL_IN := $(BUILD)/7_gpl.odb $(call source,flow/detail_place.tcl flow/macro_diodes.tcl flow/report_timing.tcl) $(SDC) $(SHARED)
 
 # The routed database that the final stage takes: the path ECO stage's, which mends the setup and electrical misses
 # left on the antenna stage's route, where diodes were put on the ECO stage's clean route with every cell held.
 FINAL_SOURCE := 14_path_eco
 REPORTS := $(call source,flow/report_timing.tcl flow/report_clocks.tcl)
-CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl) $(REPORTS) $(SDC) $(SHARED)
-GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl) $(REPORTS) $(SDC) $(SHARED)
+CTS_IN := $(BUILD)/8_dpl.odb $(call source,flow/cts.tcl flow/clock_taps.tcl flow/macro_diodes.tcl) $(REPORTS) $(SDC) $(SHARED)
+GRT_IN := $(BUILD)/9_cts.odb $(call source,flow/global_route.tcl flow/macro_diodes.tcl) $(REPORTS) $(SDC) $(SHARED)
 DRT_IN := $(BUILD)/10_grt.odb $(call source,flow/detail_route.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
-ECO_IN := $(BUILD)/11_drt.odb $(BUILD)/11_drt.spef $(call source,flow/eco.tcl flow/clock_taps.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
+ECO_IN := $(BUILD)/11_drt.odb $(BUILD)/11_drt.spef $(call source,flow/eco.tcl flow/macro_diodes.tcl flow/clock_taps.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
 ANTENNA_IN := $(BUILD)/12_eco.odb $(call source,flow/antenna.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
 PATH_ECO_IN := $(BUILD)/13_antenna.odb $(BUILD)/13_antenna.spef \
-  $(call source,flow/path_eco.tcl flow/eco.tcl flow/clock_taps.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
-FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl) $(SHARED)
+  $(call source,flow/path_eco.tcl flow/eco.tcl flow/macro_diodes.tcl flow/clock_taps.tcl flow/route.tcl) $(REPORTS) $(SDC) $(SHARED)
+FINAL_IN := $(BUILD)/$(FINAL_SOURCE).odb $(call source,flow/final.tcl flow/macro_diodes.tcl) $(SHARED)
 GDS_IN := $(BUILD)/final.odb $(call source,flow/gds.py)
 VIEWS_IN := $(BUILD)/final.odb $(call source,flow/views.tcl flow/timing_model.tcl) $(SDC_ALL) $(SHARED)
 VIEW_FILES := $(addprefix $(BUILD)/views/$(TOP),.lef .v _func.sdc _shift.sdc _slow.lib _fast.lib _slow.spef _fast.spef)
@@ -150,6 +150,39 @@ check-views-bad: $(BUILD)/views/flat_slow.timing
 $(BUILD)/layout.png: $(BUILD)/picture.sum
 	cd $(ROOT) && $(PYTHON_EXE) flow/picture.py $(TOP) $(BUILD)/final.def $@
 
+# The antenna rule on the GDS, with the metal and the gates inside the macros, which check_antennas does not see:
+# the kit's antenna deck, edited in a copy in the build folder so that a driver or diode protects a gate only
+# from the metal that joins them (each of the three edits is checked), run on the final GDS and read by
+# antenna_gds.py, which fails on any gate over a rule. Its bad input is one gate on a bare Metal1 plate.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+DRC_THREADS ?= 8
+antenna_deck = klayout -b -r $(BUILD)/antenna/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(3).new \
+  -rd threads=$(DRC_THREADS) > $(3).log 2>&1 && mv $(3).new $(3)
+
+$(BUILD)/antenna/strict.drc: $(KIT_DECKS)/antenna.drc
+	mkdir -p $(dir $@)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $< > $@.new
+	@grep -q "put('has_diode', 0)" $@.new && grep -q '{ "d" => diode, var =>' $@.new \
+	  && grep -q 'area(d) > 0.16 ? 0 : area(#{var}) / area' $@.new && grep -q "^script_dir = '/" $@.new \
+	  || { echo "antenna: an edit of the kit's antenna deck did not apply"; exit 1; }
+	mv $@.new $@
+
+.PHONY: antenna-gds antenna-gds-bad
+$(BUILD)/antenna/final.lyrdb: $(BUILD)/final.gds $(BUILD)/antenna/strict.drc
+	$(call antenna_deck,$<,$(TOP),$@)
+
+antenna-gds: $(BUILD)/antenna/final.lyrdb
+	cd $(ROOT) && $(PYTHON_EXE) flow/antenna_gds.py $< $(BUILD)/antenna/final.rpt
+
+antenna-gds-bad: $(BUILD)/antenna/strict.drc
+	@mkdir -p $(BUILD)/bad
+	cd $(ROOT) && $(PYTHON_EXE) tests/cases/antenna_plate.py $(KIT_CELL_GDS) $(BUILD)/bad/antenna_plate.gds
+	$(call antenna_deck,$(BUILD)/bad/antenna_plate.gds,antenna_plate,$(BUILD)/bad/antenna_plate.lyrdb)
+	@$(call expect_miss,antenna_plate,$(PYTHON_EXE) flow/antenna_gds.py $(BUILD)/bad/antenna_plate.lyrdb \
+	  $(BUILD)/bad/antenna_plate.rpt,Ant.b FAIL .* over from Metal1)
+
 # checks of the placed design against the floorplan and scan targets, and of constraints, macros and supplies
 check: check-floorplan check-flow
 
@@ -182,7 +215,7 @@ check-bad: $(BUILD)/8_dpl.odb
 	sed 's/clk_pix clk_pix pclk}/clk_pix clk_pix clk_pix}/' $(ROOT)/constraints/nishio_bnr_func.sdc > $(BUILD)/bad/chain_clock.sdc
 	@$(call expect_miss,chain_clock,CHECK_SDC=$(BUILD)/bad/chain_clock.sdc $(OPENROAD) flow/check_flow.tcl,shifts on pclk)
 
-ci: check check-bad
+ci: check check-bad antenna-gds-bad
 
 # a trial global route of the placed design, for congestion and the timing it implies
 congestion: $(BUILD)/8_dpl.odb

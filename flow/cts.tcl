@@ -2,6 +2,7 @@ source flow/load.tcl
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
 source flow/clock_taps.tcl
+source flow/macro_diodes.tcl
 load_stage 8_dpl
 read_constraints func
 set_dont_use $flow_dont_use
@@ -53,6 +54,7 @@ puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 hold_scan_enable
 
+place_macro_diodes
 global_connect
 detailed_placement
 optimize_mirroring

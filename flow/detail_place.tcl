@@ -2,7 +2,10 @@ source flow/load.tcl
 load_stage 7_gpl
 read_constraints func
 set_dont_use $flow_dont_use
+source flow/macro_diodes.tcl
 
+# diodes beside the macros' pins before legalization, and again for the pins that the repairs move
+place_macro_diodes
 detailed_placement
 
 # electrical and setup repair, then legal again
@@ -11,6 +14,7 @@ repair_design
 repair_timing -setup -repair_tns 100
 
 remove_rebuffer_chains
+place_macro_diodes
 global_connect
 detailed_placement
 optimize_mirroring

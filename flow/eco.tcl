@@ -3,6 +3,7 @@ source flow/report_timing.tcl
 source flow/report_clocks.tcl
 source flow/clock_taps.tcl
 source flow/route.tcl
+source flow/macro_diodes.tcl
 load_stage 11_drt
 set ::clock_tree_built 1
 read_constraints func
@@ -262,6 +263,7 @@ repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 hold_scan_enable
 repair_electrical
+place_macro_diodes
 
 legalize_changed $before
 unroute_changed $before
@@ -296,6 +298,7 @@ if {$misses} {
   free_scan_enable
   repair_timing -hold -hold_margin 0.05 -repair_tns 100
   hold_scan_enable
+  place_macro_diodes
   legalize_changed $before
   unroute_changed $before
   global_route -end_incremental -congestion_report_file $build_dir/12_eco.second.congestion.rpt

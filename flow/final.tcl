@@ -7,4 +7,14 @@ if {![design_is_routed]} { error "unrouted nets remain in $::env(FINAL_SOURCE)" 
 foreach obstruction [[block] getObstructions] { odb::dbObstruction_destroy $obstruction }
 
 save_stage final
+
+# the pins beside the macros that have no diode beside them (macro_diodes.tcl), for the layout's records
+source flow/macro_diodes.tcl
+set ::clock_tree_built 1
+set missing [missing_macro_diodes]
+set file [open $build_dir/final.macro_diodes.rpt w]
+puts $file "pins beside macros: [llength [macro_diode_targets]], without a diode beside them: [llength $missing]"
+foreach pin $missing { puts $file $pin }
+close $file
+puts "macro diodes: [llength $missing] pins without a diode beside them"
 write_def $build_dir/final.def

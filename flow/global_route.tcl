@@ -1,6 +1,7 @@
 source flow/load.tcl
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
+source flow/macro_diodes.tcl
 load_stage 9_cts
 set ::clock_tree_built 1
 read_constraints func
@@ -45,6 +46,7 @@ repair_timing -setup -repair_tns 100
 puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
+place_macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_grt.congestion_repair.rpt
 
@@ -57,6 +59,7 @@ repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100
 puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
+place_macro_diodes
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_grt.congestion_antenna.rpt
 hold_scan_enable

@@ -24,6 +24,7 @@ proc source_procs {file_name} {
   if {!$count} { error "no procedures in $file_name" }
 }
 source_procs flow/eco.tcl
+source flow/macro_diodes.tcl
 
 load_stage 13_antenna
 set ::clock_tree_built 1
@@ -171,6 +172,7 @@ puts "path: [llength $misses] hold misses at the fast corner after the edits"
 free_scan_enable
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 hold_scan_enable
+place_macro_diodes
 
 legalize_changed $before
 unroute_changed $before
