@@ -6,6 +6,8 @@ TOP := nishio_bnr
 
 OPENROAD := openroad -threads 8 -no_init -exit
 YOSYS := YOSYS_MAX_THREADS=4 yosys
+# a Python with the klayout module
+PYTHON_EXE ?= python3
 
 # the top's file list, from design.json where there is one
 RTL_FILES := $(shell cd $(ROOT) && if [ -f design.json ]; then \
