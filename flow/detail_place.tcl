@@ -4,16 +4,23 @@ read_constraints func
 set_dont_use $flow_dont_use
 source flow/macro_diodes.tcl
 
-# diodes beside the macros' pins before legalization, and again for the pins that the repairs move
+# diodes beside the macros' pins before legalization
 place_macro_diodes
 detailed_placement
 
-# electrical and setup repair, then legal again
+# The buffer trees are built again with the diodes among their loads. Repair on the trees of global placement
+# only split each net that the diodes put over the fanout limit, which put a buffer into every link of the
+# repeater chains along the macro rows (MBIST write data at bank 3's A_BIST_DIN[0]: -0.918 ns after the tree).
 estimate_parasitics -placement
+remove_buffers
 repair_design
 repair_timing -setup -repair_tns 100
-
 remove_rebuffer_chains
+
+# diodes for the pins that the repairs moved to new nets, and the fanout that they add
+place_macro_diodes
+estimate_parasitics -placement
+repair_design
 place_macro_diodes
 global_connect
 detailed_placement

@@ -6,7 +6,7 @@
 # the stage's legalization holds the other cells, and its router takes the diodes' nets.
 
 # a macro pin's diode stands beyond the halo, a gate's in its row or the next
-set macro_diode_reach 30.0
+set macro_diode_reach 45.0
 set gate_diode_reach 15.0
 
 proc macro_insts_all {} {
