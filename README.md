@@ -132,7 +132,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants` checks on
 the RTL, the flow through detailed placement with its checks and their eight
-bad-input cases, and `signoff run --early` on the placed database.
+bad-input cases, the GDS antenna check on its bad input, and `signoff run
+--early` on the placed database.
 Rehearsals of `.ci/run` with `THREADS=4` on clean clones, with an empty HOME,
 passed on commit `1069a86` in 13 min 18 s beside the closing run, and on
 `34f743d`, which records that run, in 13 min 38 s.
@@ -145,7 +146,9 @@ routed database with their bad inputs (`make verify`, `make verify-bad`), the
 full `signoff run signoff/nishio_bnr.toml`, and then, only when sign-off ends
 PASS or OPEN, the IR drop picture, sign-off's power and IR run for each of the
 three workloads, and the IR target check with its bad input
-(`make ir-picture workloads-ir ir-target ir-target-bad`).
+(`make ir-picture workloads-ir ir-target ir-target-bad`), and last the
+antenna rule on the GDS with its bad input (`make -C flow antenna-gds
+antenna-gds-bad`).
 `make signoff SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` in the same run.
 In the closing run, `make signoff THREADS=8 SIGNOFF_FLAGS=--record` built the
 path ECO stage in 13 min and was then stopped by hand in sign-off, to rewrite
@@ -158,7 +161,8 @@ Other targets: `make bench`, `make place`, `make check`, `make early`,
 `make sources` (sign-off's feed points from the grid), and `make -C flow
 <stage>` for one stage of the flow (`synth`, `floorplan`, `macros`, `pins`,
 `scan`, `pdn`, `gpl`, `dpl`, `cts`, `grt`, `drt`, `eco`, `antenna`,
-`path_eco`, `final`, `gds`, `views`, `picture`).
+`path_eco`, `final`, `gds`, `views`, `picture`), and `make -C flow
+antenna-gds` for the antenna rule on the GDS.
 A stage reruns when the content of one of its inputs changes, or when its
 stamp is newer than its database.
 The router's passes are capped: eight in the detailed-route stage, then up to
@@ -194,7 +198,7 @@ run passed it.
 The project needs, as installed on the build machine:
 `signoff` (the project's sign-off command; only its SIGNOFF PASS signs the
 block off), Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator 5, Icarus
-Verilog, KLayout's Python module, the IHP SG13G2 PDK under `$PDK_ROOT` and the
+Verilog, KLayout with its Python module, the IHP SG13G2 PDK under `$PDK_ROOT` and the
 OpenROAD flow's IHP platform files under `$FLOW_HOME`, which the flow reads in
 place.
 
