@@ -43,7 +43,8 @@ report_groups $build_dir/10_grt.before_repair.rpt
 free_scan_enable
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100
-puts "rebuffer chains removed: [remove_rebuffer_chains]"
+# The repair's rebuffer chains stay: removing them with global routes loaded stops the program in the global
+# router's removeNet (signal 11, from dbNet::mergeNet), as it did on this netlist.
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
 place_macro_diodes
@@ -57,7 +58,6 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100
-puts "rebuffer chains removed: [remove_rebuffer_chains]"
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 place_macro_diodes
 detailed_placement
