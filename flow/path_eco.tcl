@@ -25,6 +25,11 @@ proc source_procs {file_name} {
 }
 source_procs flow/eco.tcl
 source flow/macro_diodes.tcl
+# On the routed database a diode counts within a wider reach: one that legalization put further off still
+# stands on the pin's net, while each new diode adds a net to route again. Pins on nets that this stage makes
+# still get theirs.
+set macro_diode_reach 120.0
+set gate_diode_reach 60.0
 
 load_stage 13_antenna
 set ::clock_tree_built 1
