@@ -3,6 +3,9 @@ source flow/report_timing.tcl
 source flow/report_clocks.tcl
 source flow/clock_taps.tcl
 source flow/macro_diodes.tcl
+# after placement a diode counts within a wider reach, as in the ECO stage
+set macro_diode_reach 120.0
+set gate_diode_reach 60.0
 load_stage 8_dpl
 read_constraints func
 set_dont_use $flow_dont_use

@@ -4,9 +4,9 @@ source flow/report_clocks.tcl
 source flow/clock_taps.tcl
 source flow/route.tcl
 source flow/macro_diodes.tcl
-# On the routed database a diode counts within a wider reach: one that legalization put further off still
-# stands on the pin's net, while each new diode adds a net to route again. Pins on nets that this stage makes
-# still get theirs.
+# After placement a diode counts within a wider reach: one that legalization put further off still stands on
+# the pin's net, while each new diode adds a net to route and crowds the rows beside the macros. Pins on nets
+# that a repair makes still get theirs.
 set macro_diode_reach 120.0
 set gate_diode_reach 60.0
 load_stage 11_drt

@@ -2,6 +2,9 @@ source flow/load.tcl
 source flow/report_timing.tcl
 source flow/report_clocks.tcl
 source flow/macro_diodes.tcl
+# after placement a diode counts within a wider reach, as in the ECO stage
+set macro_diode_reach 120.0
+set gate_diode_reach 60.0
 load_stage 9_cts
 set ::clock_tree_built 1
 read_constraints func

@@ -25,9 +25,7 @@ proc source_procs {file_name} {
 }
 source_procs flow/eco.tcl
 source flow/macro_diodes.tcl
-# On the routed database a diode counts within a wider reach: one that legalization put further off still
-# stands on the pin's net, while each new diode adds a net to route again. Pins on nets that this stage makes
-# still get theirs.
+# after placement a diode counts within a wider reach, as in the ECO stage
 set macro_diode_reach 120.0
 set gate_diode_reach 60.0
 
