@@ -46,8 +46,8 @@ report_groups $build_dir/10_grt.before_repair.rpt
 free_scan_enable
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -repair_tns 100
-# The repair's rebuffer chains stay: removing them with global routes loaded stops the program in the global
-# router's removeNet (signal 11, from dbNet::mergeNet), as it did on this netlist.
+# The repair's rebuffer chains stay, since removing them with global routes loaded can stop the program in the
+# global router's removeNet (signal 11, from dbNet::mergeNet).
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 global_route -start_incremental
 place_macro_diodes
