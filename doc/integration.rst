@@ -535,4 +535,14 @@ Beyond them, the views have these limits:
   each output wire's resistance.
 * The abstract has not yet been read by a chip-level route, and carries no
   antenna figures.
+* The closing database breaks the technology LEF's cumulative antenna ratio of
+  200 on two nets when its GDS is measured with the macros' own metal and
+  gates, and with a driver or diode counted only from the metal that joins it
+  to the gate (``make -C flow antenna-gds``): 240 on Metal5 at ``place16536/A``
+  (net ``net16537``) and 233 on Metal5 at ``A_ADDR[5]`` of bank 7.
+  Sign-off's ``antenna`` check passes it, because it reads a macro input as one
+  small gate and a macro output's diffusion as protection for the whole net.
+  The flow now puts a diode beside every macro input and every gate that a
+  macro output drives (``flow/macro_diodes.tcl``); no database of that flow
+  has been signed off yet (README, Status).
 * The share of the IR limit between the chip and the block is not set.

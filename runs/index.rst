@@ -468,3 +468,63 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - 0 router violations, 1 antenna net repaired (9 diodes), DRC and LVS clean, no electrical miss
      - 884,525 um2 of cells, 56.6% utilization
      - ``second_pass.rst``, ``signoff.csv``
+   * - macro diodes, clock pins included (trial)
+     - working copy before ``77c5dd4``
+     - tree stage, stopped (signal 11 in the tree builder's latency balancing)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - --
+     - ``macro_diodes.rst``
+   * - macro diodes, clock pins after the tree (trial)
+     - ``77c5dd4``
+     - tree stage, stopped by hand
+     - -0.466 at placement; -0.918 at the tree (MBIST write data)
+     - -32.19 at the tree
+     - +0.075 fast, +0.156 slow at the tree
+     - not run
+     - not run
+     - --
+     - ``macro_diodes.rst``
+   * - buffer trees built again at placement (trial)
+     - ``0453906``
+     - global-route stage, stopped (signal 11 in the global router's ``removeNet``)
+     - -0.001 at placement; -0.723 at the tree
+     - -2.229 at the tree
+     - met at the tree
+     - 0 (first global route)
+     - not run
+     - --
+     - ``macro_diodes.rst``
+   * - rebuffer chains kept at global route, placement reach after it (trial)
+     - ``408e4c8``
+     - global-route stage, stopped (``GRT-0116`` in the last incremental route)
+     - -0.924 at global route before repair
+     - -34.36 before repair
+     - --
+     - 0 in the first global route
+     - not run
+     - --
+     - ``macro_diodes.rst``
+   * - diode run
+     - ``43910b4`` (``make signoff`` on 8 threads, from placement on)
+     - ECO stage's route, stopped by hand
+     - -0.570 at global route; -1.809 on the detailed route's extraction
+     - -2.633 at global route; -138.7 on the detailed route
+     - met at global route
+     - 0
+     - 15 router violations after 8 passes, 18 after the further call
+     - 4,181 diodes at placement
+     - ``macro_diodes.rst``
+   * - input ports' buffer trees kept at placement
+     - ``423178d`` (``make signoff`` on 4 threads at low priority, from placement on)
+     - global-route stage, stopped (``GRT-0116`` in the last incremental route)
+     - -0.001 at placement; -0.665 at the tree
+     - -2.035 at the tree
+     - met at the tree
+     - 0 in the first global route
+     - not run
+     - --
+     - ``macro_diodes.rst``

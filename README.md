@@ -33,8 +33,11 @@ Its stages up to the antenna stage were copied from the build of the layout of
 `9c0c31f`, whose flow is the same up to there, and whose own stages up to
 global route came from the build of an earlier layout with the same flow up to
 there.
-Later commits change the documents and the records, not the RTL, the bench,
-the constraints, the flow or the pending list.
+Later commits up to `02e1739` change only the documents and the records.
+The commits after it add the diodes beside the macros and the GDS antenna
+check to the flow, whose layout has not been through sign-off yet (Status),
+and the GDS antenna row to the pending list; the RTL, the bench and the
+constraints are those of `9c0c31f`.
 "Own checks" are `make verify verify-bad` of the closing run.
 The block is flat, so sign-off's timing is its flat timing.
 
@@ -56,7 +59,8 @@ The block is flat, so sign-off's timing is its flat timing.
 | clocks | slew 150 ps at typical, port registers within the window | met | closing run `clocks` |
 | electrical | Liberty and SDC limits | met at every corner in both modes; worst slew 0.573 ns (limit 0.5952) at `A_DIN[50]` of bank 1, worst macro output load 63.4 fF (limit 64) | closing run `electrical` |
 | routing | no router violation, no open or short | clean (11 router violations after the detailed route, none after the ECO stage, none after the path ECO stage) | closing run `routing` |
-| antennas | none | none | closing run `antenna` |
+| antennas | none | none by sign-off's check | closing run `antenna` |
+| antennas on the GDS, with the macros' own metal and gates, a driver or diode counted only from the metal that joins it | none over the technology LEF's 200 (up to 1.1 times the limit may stand) | 2 nets over: 240 on Metal5 at `place16536/A`, 233 on Metal5 at bank 7's `A_ADDR[5]` (pending); no layout of the diode flow has a GDS yet | GDS of a clean-checkout build of `02e1739`, measured with the deck edits of `make -C flow antenna-gds` |
 | DRC | no marker | clean; density not checked by sign-off | closing run `drc` |
 | LVS | clean | clean | closing run `lvs` |
 | IR drop | 2% per rail at 1.25 times the sustained stream (locked: 1.6% at the workload's power) | 1.555% VDD, 1.480% VSS at 1.25 times the sustained stream (200.97 mW), met; sign-off at the window's power 1.191% (14.3 mV) VDD, 1.133% VSS; quarter rate 0.35% VDD and 0.36% VSS, idle 0.06% and 0.07% | closing run `ir`, `make ir-target`; `make workloads-ir` |
@@ -72,6 +76,28 @@ The block is flat, so sign-off's timing is its flat timing.
 ## Status
 
 **The block is not signed off.**
+
+The closing layout passes sign-off's `antenna` check but breaks the antenna
+rule on two nets when its GDS is measured with the macros' own metal and gates
+and with a driver or diode counted only from the metal that joins it to the
+gate. Sign-off's check reads a macro input as one small gate, though the
+macro's own wire takes up to 41% of the ratio, and a macro output's diffusion
+as protection for the whole net. The flow now puts a diode beside every macro
+input and every gate that a macro output drives (`flow/macro_diodes.tcl`), in
+the placement, tree, global-route, ECO and path ECO stages, and
+`make -C flow antenna-gds` measures the rule on the GDS with the kit's antenna
+deck, edited in a copy in the build folder (`runs/macro_diodes.rst`).
+No layout with the diodes has reached sign-off yet.
+A run of the flow of `43910b4` placed 4,181 diodes and got through global
+route, but the placement stage had lost the buffer trees of `scan_en` and
+`test_mode`, and the run was stopped in its ECO stage's route.
+The flow of `423178d` keeps those trees; its run stopped at global route,
+where the last incremental global route ended in congestion (`GRT-0116`).
+A clean-checkout `make signoff` of this commit therefore stops at global
+route.
+The GDS antenna check has run only on its bad input, which it refuses; the
+closing layout's two nets stand in `signoff/pending` under `antenna_gds`.
+
 Release 1.0 (flow of commit `28a51f4`) was handed off with its sign-off open
 (`runs/release.rst`); the layout before the port repairs (flow of `ec5ec5b`)
 ended SIGNOFF OPEN with only `slack` open at -0.661 ns (`runs/closure.rst`).
@@ -96,7 +122,8 @@ netlists:
   layout.
 
 The closing run's sign-off ended SIGNOFF OPEN: 28 checks passed, and only
-`slack` is open, under its row in `signoff/pending`:
+`slack` is open, under its row in `signoff/pending` (the list's `antenna_gds`
+row is the project's own GDS check, above):
 
 - setup in `func` at the slow corner, -0.484 ns on 2 of 13,097 endpoints:
   the line store gate's enable, launched by the update request's synchronizer
@@ -135,10 +162,12 @@ the RTL, the flow through detailed placement with its checks and their eight
 bad-input cases, the GDS antenna check on its bad input, and `signoff run
 --early` on the placed database.
 Rehearsals of `.ci/run` with `THREADS=4` on clean clones, with an empty HOME,
-passed on commit `1069a86` in 13 min 18 s beside the closing run, and on
-`34f743d`, which records that run, in 13 min 38 s.
+passed on commit `1069a86` in 13 min 18 s beside the closing run, on
+`34f743d`, which records that run, in 13 min 38 s, and on `a23352b`, which
+adds the GDS antenna check's bad input, in 15 min 14 s beside a flow run.
 
-`make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
+`make signoff` rebuilds everything from a clean checkout (at this commit it
+stops at global route, as Status says): the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
 flat timing of the routed block with its bad input
 (`make -C flow check-views check-views-bad`), the project's own checks on the
