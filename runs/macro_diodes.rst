@@ -95,7 +95,13 @@ the RTL of ``9c0c31f`` (8 threads).
      - tree 24 diodes added (the clock pins), global route 18 and 24
    * - the placement stage keeping the input ports' buffer trees (flow of
        ``423178d``)
-     - RESULT_FIX
+     - placement -0.001 ns on 1 endpoint, with no input port driving more than
+       8 loads but the clock ports; tree -0.665 ns on 8 endpoints; the
+       global-route stage stopped in its last incremental route with
+       congestion (``GRT-0116``), after 15 diodes had been added there; a
+       trial of that stage with ``-allow_congestion`` on that route only went
+       through, at -0.695 ns on 16 endpoints (normalizer -0.352 ns) with hold
+       met, and its overflow was not read (not applied)
 
 The diode run
 -------------
@@ -103,8 +109,8 @@ The diode run
 The flow of ``43910b4`` from the placement stage on, by ``make signoff
 THREADS=8 SIGNOFF_FLAGS=--record`` on a build folder whose stages up to global
 placement had run at ``77c5dd4`` (those stages' scripts are the same).
-It was stopped in the ECO stage's route at the session's end, so it has no
-GDS and no sign-off figures.
+It was stopped by hand in the ECO stage's route, so it has no GDS and no
+sign-off figures.
 
 =================================== ==================================================
 Stage                               Figures
@@ -126,10 +132,14 @@ ECO stage, first round              69 drivers sized up, 83 ``buf_8`` added (47 
                                     them beside groups of up to 112 loads of
                                     ``test_mode``), 18 diodes; 540 cells new or
                                     changed, 1,057 nets touched, 767 wires removed;
-                                    ECO_ROUTE
+                                    the route of the touched nets had 298
+                                    violations after 8 passes, and the further
+                                    call stood at 536 after its sixth pass when
+                                    the run was stopped
 =================================== ==================================================
 
-The 1,498 pins were the loads of ``scan_en`` and ``test_mode``.
+Most of the 1,498 pins were loads of ``test_mode``, which the ECO stage's
+buffers took in groups.
 The placement stage had removed every buffer before it built the trees again,
 the trees of those two ports too, and repair there holds both constant, so
 their loads stayed on the ports: at the placement stage's output ``scan_en``

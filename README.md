@@ -93,6 +93,8 @@ route, but the placement stage had lost the buffer trees of `scan_en` and
 `test_mode`, and the run was stopped in its ECO stage's route.
 The flow of `423178d` keeps those trees; its run stopped at global route,
 where the last incremental global route ended in congestion (`GRT-0116`).
+A trial that allowed congestion in that route alone went through the stage at
+-0.695 ns with hold met; it is not applied, since its overflow was not read.
 A clean-checkout `make signoff` of this commit therefore stops at global
 route.
 The GDS antenna check has run only on its bad input, which it refuses; the
@@ -163,8 +165,10 @@ bad-input cases, the GDS antenna check on its bad input, and `signoff run
 --early` on the placed database.
 Rehearsals of `.ci/run` with `THREADS=4` on clean clones, with an empty HOME,
 passed on commit `1069a86` in 13 min 18 s beside the closing run, on
-`34f743d`, which records that run, in 13 min 38 s, and on `a23352b`, which
-adds the GDS antenna check's bad input, in 15 min 14 s beside a flow run.
+`34f743d`, which records that run, in 13 min 38 s, on `a23352b`, which
+adds the GDS antenna check's bad input, in 15 min 14 s beside a flow run, and
+on `f9d520a`, whose placement stage keeps the input ports' buffer trees, in
+20 min 43 s beside two flow runs.
 
 `make signoff` rebuilds everything from a clean checkout (at this commit it
 stops at global route, as Status says): the flow to the GDS,
