@@ -64,7 +64,10 @@ repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 place_macro_diodes
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/10_grt.congestion_antenna.rpt
+# The last incremental route can end in congestion where a full route of the same placement has none, so the
+# nets are routed once more from scratch, and an overflow there stops the flow.
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/10_grt.congestion_antenna.rpt
+global_route -congestion_iterations 30 -congestion_report_file $build_dir/10_grt.congestion_final.rpt
 hold_scan_enable
 global_connect
 check_placement
