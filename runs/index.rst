@@ -528,3 +528,13 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - not run
      - --
      - ``macro_diodes.rst``
+   * - global-route stage ending with a full global route
+     - ``26b4097``, on the tree database of the run above
+     - global route
+     - -0.658
+     - -15.59
+     - -0.068 fast (3 endpoints), +0.166 slow
+     - 0
+     - not run; 210 nets over sign-off's antenna ratio
+     - --
+     - ``macro_diodes.rst``

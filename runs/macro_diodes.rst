@@ -102,6 +102,13 @@ the RTL of ``9c0c31f`` (8 threads).
        trial of that stage with ``-allow_congestion`` on that route only went
        through, at -0.695 ns on 16 endpoints (normalizer -0.352 ns) with hold
        met, and its overflow was not read (not applied)
+   * - the global-route stage ending with a full global route (flow of
+       ``26b4097``), on the tree database of the run above
+     - a full global route of that trial's final placement read no overflow;
+       with the full route at its end the stage passed with no overflow, at
+       -0.658 ns on 75 endpoints (normalizer -0.368 ns), -0.068 ns of hold at
+       the fast corner on 3 endpoints, and 210 nets over sign-off's antenna
+       ratio for the later stages; no later stage was run
 
 The diode run
 -------------
@@ -155,9 +162,10 @@ Not run or left open
   ``antenna_gds``, with the figures measured on the GDS of a clean-checkout
   build of ``02e1739`` with the same deck edits; that GDS was not measured
   again here.
-* The flow of ``423178d`` stops at global route (GRT-0116 in the last
-  incremental global route), so no clean-checkout ``make signoff`` of it can
-  finish.
+* The flow of ``26b4097`` has run only up to global route, so nothing after
+  that stage has been seen with the diodes and the kept port trees; its full
+  route at the end of the global-route stage leaves more hold and antenna work
+  to the later stages than the incremental routes did.
 * Diodes that legalization puts beyond the placement reach: 772 pins at the
   tree stage's output, since the rows beside the macro pins are full.
   A diode that far may not join its gate before a long wire does.

@@ -92,11 +92,13 @@ A run of the flow of `43910b4` placed 4,181 diodes and got through global
 route, but the placement stage had lost the buffer trees of `scan_en` and
 `test_mode`, and the run was stopped in its ECO stage's route.
 The flow of `423178d` keeps those trees; its run stopped at global route,
-where the last incremental global route ended in congestion (`GRT-0116`).
-A trial that allowed congestion in that route alone went through the stage at
--0.695 ns with hold met; it is not applied, since its overflow was not read.
-A clean-checkout `make signoff` of this commit therefore stops at global
-route.
+where the last incremental global route ended in congestion (`GRT-0116`),
+though a full global route of the same placement has no overflow.
+The global-route stage of `26b4097` therefore ends with a full route; on that
+run's tree database it passed with no overflow, at -0.658 ns on 75 endpoints,
+-0.068 ns of hold at the fast corner on 3, and 210 nets over sign-off's
+antenna ratio, which the later stages repair.
+No stage after global route has run on this flow.
 The GDS antenna check has run only on its bad input, which it refuses; the
 closing layout's two nets stand in `signoff/pending` under `antenna_gds`.
 
@@ -170,8 +172,8 @@ adds the GDS antenna check's bad input, in 15 min 14 s beside a flow run, and
 on `f9d520a`, whose placement stage keeps the input ports' buffer trees, in
 20 min 43 s beside two flow runs.
 
-`make signoff` rebuilds everything from a clean checkout (at this commit it
-stops at global route, as Status says): the flow to the GDS,
+`make signoff` rebuilds everything from a clean checkout (this commit's flow
+has run only up to global route, as Status says): the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
 flat timing of the routed block with its bad input
 (`make -C flow check-views check-views-bad`), the project's own checks on the
