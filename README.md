@@ -170,7 +170,8 @@ passed on commit `1069a86` in 13 min 18 s beside the closing run, on
 `34f743d`, which records that run, in 13 min 38 s, on `a23352b`, which
 adds the GDS antenna check's bad input, in 15 min 14 s beside a flow run, and
 on `f9d520a`, whose placement stage keeps the input ports' buffer trees, in
-20 min 43 s beside two flow runs.
+20 min 43 s beside two flow runs, and on `10e1cd7` with `THREADS=8` in
+13 min 30 s.
 
 `make signoff` rebuilds everything from a clean checkout (this commit's flow
 has run only up to global route, as Status says): the flow to the GDS,
