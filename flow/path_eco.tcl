@@ -145,6 +145,59 @@ proc repair_endpoint {endpoint} {
   }
 }
 
+# Each output port is driven by a buffer beside it, so that the wire from the logic ends inside the block and the
+# port sees one known drive. An output whose driver is not a buffer within port_buffer_reach of the port gets a
+# path_buffer at the port, which then drives the port alone: the driver's other loads (the scan chain's next
+# flop, logic) go back to the driver's side.
+set port_buffer_reach 50.0
+set port_buffers 0
+proc buffer_output_ports {} {
+  global path_buffer port_buffer_reach
+  set master [[ord::get_db] findMaster $path_buffer]
+  set core [[block] getCoreArea]
+  set added 0
+  foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} continue
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} continue
+    set driver_master [[[$driver getInst] getMaster] getName]
+    lassign [point_of $driver] dx dy
+    if {[string match sg13g2_buf_* $driver_master] && abs($dx - $px) + abs($dy - $py) <= [dbu $port_buffer_reach]} {
+      continue
+    }
+    # beside the port, inside the core; legalization takes it to the nearest free site
+    set x [expr {min(max($px, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($py, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    set name port_buffer_[incr ::port_buffers]
+    # the command gives the driver a new net to the buffer and keeps the port's net, with every load, behind it
+    insert_buffer -buffer_cell $path_buffer -net [get_nets [$net getName]] \
+      -location [list [microns $x] [microns $y]] -buffer_name $name -net_name ${name}_net
+    # the command appends a number to the names given: the buffer is the port net's new driver
+    set net [$bterm getNet]
+    set buffer ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] } }
+    if {$buffer eq "" || ![string match ${name}* [$buffer getName]]} { error "no buffer at [$bterm getName]" }
+    set inner [[$buffer findITerm A] getNet]
+    set moved 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] eq $buffer} continue
+      $iterm disconnect
+      $iterm connect $inner
+      incr moved
+    }
+    foreach pin {A X} { est::estimate_parasitic_net [get_nets -of_objects [get_pins [$buffer getName]/$pin]] }
+    puts "port: [$buffer getName] beside [$bterm getName], driven before by [[$driver getInst] getName]\
+      ($driver_master), $moved other loads kept on the driver's side"
+    incr added
+  }
+  return $added
+}
+
 proc repair_paths {} {
   global path_margin
   # the endpoints are kept as pins, which stay valid across the edits, while the paths do not
@@ -164,6 +217,7 @@ report_hold $build_dir/14_path_eco.before.rpt
 set before [cell_snapshot]
 remove_fillers
 global_route -start_incremental
+puts "port: [buffer_output_ports] output ports given a buffer"
 repair_paths
 # The antenna stage's diodes load nets after the ECO stage's last electrical repair: each pin over its slew or
 # capacitance limit has its driver sized up, or a buffer beside it, as in the ECO stage. Fanout is left alone:
@@ -189,24 +243,68 @@ set violations [route_on 14_path_eco $violations 2 8]
 set violations [reroute_violating_nets 14_path_eco.reroute $violations 8]
 
 # new wires can break the antenna rule again: diodes as in the antenna stage, every placed cell locked
-for {set round 1} {$round <= 3 && $violations == 0} {incr round} {
-  set nets [check_antennas]
-  puts "path antenna round $round: $nets nets over the ratio"
-  if {$nets == 0} break
-  remove_fillers
-  set locked {}
-  foreach inst [[block] getInsts] {
-    if {[$inst isFixed]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+proc path_antenna_rounds {stage violations} {
+  global antenna_diode fill_cells
+  for {set round 1} {$round <= 3 && $violations == 0} {incr round} {
+    set nets [check_antennas]
+    puts "path antenna round $round: $nets nets over the ratio"
+    if {$nets == 0} break
+    remove_fillers
+    set locked {}
+    foreach inst [[block] getInsts] {
+      if {[$inst isFixed]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+    set violations [route $stage.antenna$round 8]
+    set violations [route_on $stage.antenna$round $violations 2 8]
   }
-  repair_antennas $antenna_diode -iterations 3 -ratio_margin 10
-  foreach inst $locked { $inst setPlacementStatus PLACED }
+  return $violations
+}
+set violations [path_antenna_rounds 14_path_eco $violations]
+
+# The edits above were judged on the antenna stage's extraction, and the route of the touched nets can move
+# their neighbours' wires too: on the route of the port buffers the net of pwdata[10]'s input buffer, a buf_1,
+# came out at 300.06 fF against its limit of 300, which the timer's violator list leaves out as a rounding
+# error and sign-off counts. So this route is extracted and read with every capacitance electrical_margin
+# heavier than sign-off's corners, each pin then over its slew or capacitance limit has its driver sized up, or
+# a buffer beside it, as in the ECO stage, and only the changed cells' nets are routed again.
+set electrical_margin 0.02
+proc read_corner_spef_margin {file margin} {
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    set unit [format %.4f [expr {$scale * (1.0 + $margin)}]]
+    set scaled [file rootname $file]_${corner}_margin.spef
+    exec sed "s/^\\*C_UNIT 1 PF\$/*C_UNIT $unit PF/" $file > $scaled
+    if {[catch {exec grep -c "^\\*C_UNIT $unit PF\$" $scaled}]} { error "no capacitance unit to scale in $file" }
+    read_spef -corner $corner $scaled
+  }
+}
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/14_path_eco.first.spef
+read_corner_spef_margin $build_dir/14_path_eco.first.spef $electrical_margin
+set misses [llength [electrical_violators]]
+puts "path: $misses pins over their slew or capacitance limit on the first route, with the margin"
+if {$misses} {
+  set before [cell_snapshot]
+  remove_fillers
+  global_route -start_incremental
+  puts "electrical: [size_up_violators 3] drivers sized up"
+  puts "electrical: [buffer_violators] buffers inserted"
+  place_macro_diodes
+  legalize_changed $before
+  unroute_changed $before
+  global_route -end_incremental -congestion_report_file $build_dir/14_path_eco.second.congestion.rpt
   filler_placement $fill_cells
   global_connect
   check_placement
-  set violations [route 14_path_eco.antenna$round 8]
-  set violations [route_on 14_path_eco.antenna$round $violations 2 8]
+  set violations [route 14_path_eco.second 8]
+  set violations [route_on 14_path_eco.second $violations 2 8]
+  set violations [path_antenna_rounds 14_path_eco.second $violations]
 }
 check_antennas -report_file $build_dir/14_path_eco.antenna.rpt
 if {![design_is_routed]} { error "unrouted nets remain" }
