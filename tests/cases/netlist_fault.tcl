@@ -74,7 +74,8 @@ switch $::env(FAULT) {
     set macro [$block findInst {u_frontend.u_store.g_buffer\[2\].u_buffer.u_sram.u_macro}]
     if {$macro eq "NULL"} { error "no macro of line buffer 2" }
     set driver [[[$macro findITerm A_BIST_EN] getNet] getFirstOutput]
-    while {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    # back through repair buffers and hold delay cells to the register
+    while {[regexp {^sg13g2_(buf_|dlygate)} [[[$driver getInst] getMaster] getName]]} {
       set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     }
     set flop [$driver getInst]
