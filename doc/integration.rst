@@ -10,22 +10,33 @@ function in the specification; this manual gives what the chip needs to place,
 power, clock, constrain and test the block.
 
 The block is not signed off.
-Every figure below comes from the closing run, RTL of commit ``9c0c31f`` and flow of ``1069a86``, whose database the flow builds in ``build/flow`` on the outline of
-the specification, section Physical outline (run record *Second pass on the
-port repairs*, section Closing run).
-In that flow the detailed route uses TopMetal1 tracks at the legal wire
+The flow now builds the closing run's layout: RTL of commit ``9c0c31f`` and
+flow of ``50178fb``, which adds a diode beside every macro input and every
+gate that a macro output drives (README, Status; run record *Diodes beside
+the macros*).
+Its figures in this manual are those of the hand-off views' list and of the
+open items below; every other figure comes from the layout before the diodes,
+RTL of commit ``9c0c31f`` and flow of ``1069a86`` (run record *Second pass on
+the port repairs*, section Closing run), and was not read again on the
+closing run.
+The outline, the pins, the power grid and the scan chains come from stages
+that the two flows share (floorplan to global placement), so they stand for
+both; the clock latencies and the timing models' figures do not.
+In both flows the detailed route uses TopMetal1 tracks at the legal wire
 pitch of 3.28 um, and the ECO stage repairs the detailed route in two rounds,
 each on the extracted wires of the route before it, by sizing up cells,
 splitting loads over the fanout limit and adding buffers beside slow loads,
 and routes the touched nets again.
 The antenna stage then places diodes on the ECO stage's clean route, with
 every other cell locked in place, and the design is routed again.
-In the closing run its two rounds placed 107 and 2 diodes, and the route came
-clean after each round (``build/flow/13_antenna.log``).
-The path ECO stage then mends, on the antenna stage's extraction, the setup
-misses and the slew misses left on that route: it sizes up cells on the worst
-paths, puts buffers beside weak cells that drive long wires and beside slow
-loads, routes the touched nets again and puts diodes on new antenna misses
+In the closing run its three rounds placed 155, 14 and 3 diodes, and the
+route came clean after each round (``build/flow/13_antenna.log``).
+The path ECO stage then puts a buffer beside each output port whose driver is
+not one, mends, on the antenna stage's extraction, the setup misses and the
+slew misses left on that route: it sizes up cells on the worst paths, puts
+buffers beside weak cells that drive long wires and beside slow loads, routes
+the touched nets again and puts diodes on new antenna misses, and then repairs
+slew and capacitance once more on its own route with a 2% margin
 (``build/flow/14_path_eco.log``).
 Each table names the file or make target it was read from.
 Release 1.0 (run record *Release 1.0*) came from commit ``28a51f4``, whose
@@ -524,9 +535,10 @@ Open items
 The block is not signed off.
 Sign-off of the closing run (``build/signoff/nishio_bnr/report.json``) ended
 SIGNOFF OPEN with 28 checks passed and one open: setup in ``func`` at the
-slow corner, -0.484 ns at 2 of 13,097 endpoints, the enables of the line store
-gate and the root clock gate.
-Both are inside the block; no port path misses.
+slow corner, -0.794 ns at 5 of 13,097 endpoints, the enables of the root
+clock gate, the line store gate and two other clock gates, and one input of
+line buffer 2's macro.
+All five are inside the block; no port path misses.
 The README and the list in ``signoff/pending`` give the open items, each with
 its figure.
 Beyond them, the views have these limits:
@@ -535,14 +547,13 @@ Beyond them, the views have these limits:
   each output wire's resistance.
 * The abstract has not yet been read by a chip-level route, and carries no
   antenna figures.
-* The closing database breaks the technology LEF's cumulative antenna ratio of
-  200 on two nets when its GDS is measured with the macros' own metal and
-  gates, and with a driver or diode counted only from the metal that joins it
-  to the gate (``make -C flow antenna-gds``): 240 on Metal5 at ``place16536/A``
-  (net ``net16537``) and 233 on Metal5 at ``A_ADDR[5]`` of bank 7.
-  Sign-off's ``antenna`` check passes it, because it reads a macro input as one
-  small gate and a macro output's diffusion as protection for the whole net.
-  The flow now puts a diode beside every macro input and every gate that a
-  macro output drives (``flow/macro_diodes.tcl``); no database of that flow
-  has been signed off yet (README, Status).
+* The closing run's GDS, measured with the macros' own metal and gates and
+  with a driver or diode counted only from the metal that joins it to the
+  gate (``make -C flow antenna-gds``), has no gate over the technology LEF's
+  cumulative antenna ratio of 200 but two inside one flip-flop
+  (``u_core.g_lane[6].u_lane.weight[4]_reg``) at 200.5, over from Metal4,
+  within the 1.1 times the limit that may stand.
+  Sign-off's ``antenna`` check cannot show such nets, since it reads a macro
+  input as one small gate and a macro output's diffusion as protection for
+  the whole net.
 * The share of the IR limit between the chip and the block is not set.

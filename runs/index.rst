@@ -538,3 +538,33 @@ Slack is at the slow corner in ``func`` unless a column says otherwise.
      - not run; 210 nets over sign-off's antenna ratio
      - --
      - ``macro_diodes.rst``
+   * - landed diode flow, through sign-off
+     - ``12d0182`` (``make signoff`` on 8 threads, from the detailed route on, on the build of the two runs above)
+     - sign-off: SIGNOFF FAIL, ``electrical`` (56 output ports without a buffer), ``slack`` open
+     - -0.798 (sign-off, 6 endpoints)
+     - -1.826
+     - +0.043 (sign-off)
+     - 0
+     - 0 after each stage but the detailed route's antenna round (106, routed again by the ECO stage); GDS antenna check 0 failing, 2 gates at 200.5 that may stand
+     - 4,176 pins beside macros, 806 without a diode within the placement reach, 3 without one within the wider reach
+     - ``macro_diodes.rst``
+   * - path ECO stage with output port buffers
+     - working copy between ``12d0182`` and ``50178fb``, on the antenna stage's database of the run above
+     - sign-off, stopped by hand in ``drc``: ``electrical`` failed on one pin (300.1 fF against 300), ``slack`` open
+     - -0.790 (sign-off, 5 endpoints)
+     - -1.618
+     - +0.034 slow, +0.043 fast (flow)
+     - --
+     - 0; GDS antenna check 0 failing, 2 gates at 200.5 that may stand
+     - --
+     - ``macro_diodes.rst``
+   * - closing run: path ECO stage with output port buffers and the electrical round on its own route
+     - ``50178fb``, on the antenna stage's database of the run above
+     - sign-off: SIGNOFF OPEN, only ``slack`` open
+     - -0.794 (sign-off, 5 endpoints)
+     - -1.618
+     - +0.042 fast, +0.033 slow (sign-off)
+     - --
+     - 0; GDS antenna check 0 failing, 2 gates at 200.5 that may stand
+     - 926,422 um2 of cells (884,525 before the diodes)
+     - ``macro_diodes.rst``, ``signoff.csv``
