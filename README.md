@@ -191,7 +191,8 @@ on `f9d520a`, whose placement stage keeps the input ports' buffer trees, in
 20 min 43 s beside two flow runs, on `10e1cd7` with `THREADS=8` in
 13 min 30 s, and on `50178fb`, which adds the output port buffers and the
 electrical round to the path ECO stage, in 20 min 42 s beside sign-off and a
-flow run (the commits after it change no file that CI runs).
+flow run, and on `573b9c8`, which records the closing run, with `THREADS=8`
+in 16 min 54 s beside a flow run at low priority.
 
 `make signoff` rebuilds everything from a clean checkout: the flow to the GDS,
 the hand-off views and the layout picture, the timing models' check against
